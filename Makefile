@@ -83,6 +83,25 @@ signoff:
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
+# Release 1.1
+# The RTL and bench of release 1.0 stay as they are, so that make rebuilds 1.0. Release 1.1 is a patch of
+# both in eco/, applied to a copy in the build folder, which designs/cluster_eco1.json names.
+ECO_BUILD = $(BUILD_DIR)/eco1
+ECO_SOURCES = $(ECO_BUILD)/src
+ECO_PATCHES = $(PROJECT_DIR)/eco/rtl.patch $(wildcard $(PROJECT_DIR)/eco/tb.patch)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	done
+	touch $@
+
 # Hand-off views for chip integration
 # The cluster's GDS, abstract, netlist, timing views and constraints, the tile's and the sensor's views, the
 # parasitics of the last sign-off runs, the power-virus activity and the IR maps, gathered in one folder with a
