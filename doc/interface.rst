@@ -11,6 +11,11 @@ one AHB-Lite slave on the fabric clock. Widths are given as formulas and at
 behind the results is in the specification ("Furlong-ATTN specification",
 section Number formats and rounding).
 
+Release 1.1 differs from release 1.0 only in its registers. It adds the
+marked-row counters MARKED0 and MARKED1 and sets the revision in ID to 0x02.
+Ports, streams, latencies, clocks and resets are the same in both releases,
+and a statement that holds for one release only says so.
+
 
 Ports
 =====
@@ -669,7 +674,8 @@ following read sees it.
    * - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0
      - ERROR
      - None.
-   * - Address not in the register map (0x018 to 0xFFC)
+   * - Address not in the register map (0x018 to 0xFFC in release 1.0,
+       0x020 to 0xFFC in release 1.1)
      - ERROR
      - None.
    * - ID, read or write
@@ -687,7 +693,7 @@ following read sees it.
    * - Write of CTRL, STATUS or SCRATCH
      - OKAY
      - Performed.
-   * - Write of ROWS0 or ROWS1
+   * - Write of ROWS0 or ROWS1, and in release 1.1 of MARKED0 or MARKED1
      - OKAY
      - Ignored.
 
@@ -708,9 +714,9 @@ Register map
      - ID
      - fabric
      - RO
-     - 0x46410701
+     - 0x46410701 in 1.0, 0x46410702 in 1.1
      - Bits 31:16 are 0x4641, bits 15:8 are ``KEYS``, bits 7:0 are the
-       revision 0x01.
+       revision, 0x01 in release 1.0 and 0x02 in release 1.1.
    * - 0x04
      - CTRL
      - core
@@ -742,6 +748,18 @@ Register map
      - RW
      - 0x00000000
      - Any value. It has no effect on the design.
+   * - 0x18
+     - MARKED0
+     - core
+     - RO
+     - 0x00000000
+     - Release 1.1 only. Rows that have left east row 0 marked, modulo 2^32.
+   * - 0x1C
+     - MARKED1
+     - core
+     - RO
+     - 0x00000000
+     - Release 1.1 only. Rows that have left east row 1 marked, modulo 2^32.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -764,6 +782,62 @@ A STATUS bit is set by its event and cleared by writing 1 to it. Writing 0
 leaves it unchanged. A row counter counts every m word (``s_valid`` with
 ``s_first``) at its east pins, whatever its count or mark.
 
+Marked-row counters (release 1.1)
+---------------------------------
+
+MARKEDr counts the rows that leave east row r marked. It counts a cycle in
+which a word is at the east pins of row r with ``east_o_valid`` and
+``east_o_mark`` high, if an m word (``east_s_valid`` and ``east_s_first``
+high) was at the same pins exactly 75 cycles earlier. That is the spacing from
+a row's m word at phase 68 to its output word 63 at phase 143, which is
+(``PHASE_O`` + 63) minus ``PHASE_M``. Every lane crosses the cluster with the
+same latency, so the spacing holds at the east pins for every row, whatever
+its count. The counter holds its new value from the second core cycle after
+the one in which word 63 is at the pins, as ROWS0 and ROWS1 do after an m
+word.
+
+A row is therefore counted at most once, on its output word 63, whatever its
+count (0, 1 or more) and wherever the mark was set. The mark may come from a
+tile of this cluster, from this east edge's normalizer for a zero sum, or from
+the west, set by an upstream cluster or by the feeder. The cluster never clears
+a mark, so a row that arrives marked is counted when it leaves, and a marked
+row is counted again by every cluster it crosses after that. MARKEDr counts
+marked rows leaving the cluster, not rows marked in it.
+
+A mark on any other output word is not counted, because no m word is 75 cycles
+before it while rows keep their phases. A row whose word 63 is missing at the
+east pins (valid low) is not counted either, since its mark is not seen there.
+That includes a zero-sum row, which still sets its STATUS bit. A stray m word,
+at a phase that belongs to no row, opens a window of its own and is counted
+only if a valid marked o word is at the pins at its end.
+
+.. list-table:: Examples, each on its own, with ``T`` = 0 as in the stream example
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Row at the west pins
+     - At the east pins
+     - Registers
+   * - Count 2 on row 0. The key block it meets at tile (0, 1) is short, so
+       that tile marks it.
+     - m word with count 1 in cycle 93, marked word 63 in cycle 168.
+     - ROWS0 counts it from cycle 95 and MARKED0 from cycle 170. STATUS
+       bit 1 is set. The next cluster counts the row again when it leaves
+       there.
+   * - Count 1 on row 1, first pass, every slot empty (mask all zero), so l
+       stays +0.
+     - m word in cycle 96. Every output word is +0 and the normalizer marks
+       word 63, which leaves in cycle 171.
+     - ROWS1 and MARKED1 count one each. STATUS bit 17 (zero_sum) is set.
+   * - Count 0 on row 0, marked upstream.
+     - Unchanged, marked word 63 in cycle 168.
+     - ROWS0 and MARKED0 count one each.
+   * - Count 1 on row 0, output word 63 missing (``west_o_valid`` low at
+       phase 143).
+     - m word in cycle 93, no word in cycle 168.
+     - ROWS0 counts one and MARKED0 does not. STATUS bits 0 to 3 are set,
+       because each tile sees word 63 missing in its fold.
+
 Concurrent requests
 -------------------
 
@@ -777,12 +851,14 @@ Concurrent requests
      - The bit stays set.
    * - Events of several tiles or rows in one cycle
      - Each sets its own bit. The order is free.
-   * - Read of STATUS, ROWS0 or ROWS1 while it changes
+   * - Read of STATUS, ROWS0 or ROWS1, or in release 1.1 of MARKED0 or
+       MARKED1, while it changes
      - The value the register holds in the core cycle in which the core
        performs the access. That cycle lies between the address phase and
        the response, so a testbench accepts any value the register held in
        that interval.
-   * - Row counter increment and core reset in one cycle
+   * - Increment of ROWS0 or ROWS1, or in release 1.1 of MARKED0 or
+       MARKED1, and core reset in one cycle
      - The counter is cleared.
    * - Write of CTRL while streams flow
      - Takes effect in the core cycle of the access and changes power only.
@@ -832,6 +908,11 @@ three cycles and the reset is then stretched by at least 16 cycles.
    * - CTRL, STATUS, ROWS0, ROWS1, SCRATCH
      - Reset values.
      - Reset values until written or counted.
+   * - MARKED0, MARKED1 (release 1.1)
+     - Reset values, and the 75 cycles of m words that each east edge
+       remembers are cleared.
+     - 0 until counted. No word after the reset is paired with an m word
+       from before it.
    * - AHB access to a core-side register
      - ERROR, including a transfer that was already waiting.
      - ERROR while the slave still sees the core in reset, then normal.
@@ -867,7 +948,8 @@ Fabric reset alone
    * - Core-side registers
      - Kept.
      - Kept.
-   * - Streams, status events, row counters
+   * - Streams, status events, row counters, and in release 1.1 MARKED0
+       and MARKED1
      - Unaffected.
      - Unaffected.
 

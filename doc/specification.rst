@@ -27,6 +27,12 @@ What the cluster shows at its ports and registers is specified in the
 companion document "Furlong-ATTN interface". This document covers the
 arithmetic, the pipelines, the floorplan, the clocks and the budgets.
 
+Release 1.1 adds two read-only registers, the marked-row counters MARKED0 and
+MARKED1, as an ECO on the routed cluster of release 1.0, and sets the revision
+in ID to 0x02. Ports, pins, outline, tiles, latencies, budgets, clocks and
+modes are the same in both releases, and the text says where one release
+differs.
+
 
 Parameters
 ==========
@@ -632,6 +638,21 @@ previous row's o word 63 and this row's word 0.
 The top counts, for each tile row, the m words (s valid with s first) that
 leave the east pins. The two counts are the registers ``ROWS0`` and ``ROWS1``.
 
+Release 1.1 also counts, for each tile row, the rows that leave the east pins
+with a marked output word 63, in ``MARKED0`` and ``MARKED1``. The rule is
+given in "Furlong-ATTN interface", section Marked-row counters. Each east edge
+keeps the m-word flags of its last 75 cycles at the pins in a shift register
+of 75 flops. It raises a registered event bit when a valid marked o word is at
+the pins and the flag from 75 cycles before is set. The 75 cycles are
+``(PHASE_O + DIM - 1) - PHASE_M``, from a row's m word at phase 68 to its
+output word 63 at phase 143. Like the m-word bit that ROWS counts, the event
+is decoded one stage before the pins, so its flop is high in the cycle in
+which the word is at the pins. The mark is taken after the normalizer has
+added its zero-sum mark, so the event sees the mark that leaves. The core side
+registers each event bit once more and the counter increments on the next
+edge, which is the path and latency of ``ROWS0`` and ``ROWS1``. The core reset
+clears the history, the event flops and the counters.
+
 Control
 -------
 
@@ -719,9 +740,10 @@ register is cleared, the clock gates are open so that the clear reaches gated
 registers, and the stream inputs are ignored (their valids are taken as 0).
 The stream outputs carry no valid words. The core-side registers return to
 their reset values, so ``gate_open`` is cleared and STATUS and the row
-counters restart from 0. The fabric keeps running. It answers every access to
-a core-side register with ERROR, ends a waiting one with ERROR, and still
-answers reads of ID. After the reset the first row that is whole at a tile
+counters restart from 0. In release 1.1 the marked-row counters and the
+m-word history of the east edges are cleared as well. The fabric keeps
+running. It answers every access to a core-side register with ERROR, ends a
+waiting one with ERROR, and still answers reads of ID. After the reset the first row that is whole at a tile
 folds normally, while a row whose query row, key block or state straddled the
 end of the reset is marked by the tiles that do not fold it.
 
@@ -731,8 +753,8 @@ Fabric reset alone
 While the fabric is in reset the AHB slave is idle with ``hreadyout`` high,
 and the slave's ``req`` is cleared. The core sees the fabric's synchronized
 reset and drops its acknowledge. Nothing else in the core changes. The
-configuration is kept, the streams keep flowing, and STATUS and the row
-counters keep collecting.
+configuration is kept, the streams keep flowing, and STATUS, the row counters
+and, in release 1.1, the marked-row counters keep collecting.
 
 When ``hresetn`` rises at the pin, the slave's synchronized reset still holds
 for two to three ``hclk`` cycles. An address phase in that window is captured
@@ -835,11 +857,12 @@ four strips around it.
    * - West strip
      - ``clk``, ``hclk``, resets, AHB-Lite, scan and test pins, sensor pins,
        the AHB slave and control registers, reset synchronizers and the west
-       edge registers.
+       edge registers. In release 1.1 also the marked-row counters.
    * - North and south strips
      - Key and value edge registers for the four columns.
    * - East strip
-     - The east edge delay, the two normalizers and the east pins.
+     - The east edge delay, the two normalizers and the east pins. In release
+       1.1 also each row's m-word history and marked-row event.
    * - Channels
      - Inter-tile wires, the clock trunk and repeaters for long top nets.
 
@@ -938,6 +961,47 @@ measured ones come from the run records named in each row.
      - 381.1 by 182.0 um, as the floorplan script computes it from the
        synthesized top and the 81.0 um tile. Not yet placed and routed in a
        recorded run.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is laid in as an ECO on the routed cluster of release 1.0. No cell
+of 1.0 moves, and the tiles are untouched. The new cells are placed near their
+logic. Each row's m-word history and event flop sit in the east strip beside
+that row's east edge. The counters, their event flops and the wider read
+multiplexer sit in the west strip with the core-side registers
+(``u_ctrl_core``), beside ``ROWS0`` and ``ROWS1``. Each event crosses the
+cluster as one registered bit per row, from a flop in the east strip to a flop
+in the west strip, as the m-word bit that ROWS counts does.
+
+The figures below come from synthesis of the patched RTL and of the RTL of
+1.0, not from a layout.
+
+.. list-table:: Top after synthesis
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Quantity
+     - Release 1.0
+     - Release 1.1
+     - Added
+   * - Cells
+     - 12,804
+     - 13,403
+     - 599
+   * - Cell area
+     - 34,781.0 um^2
+     - 34,882.4 um^2
+     - 101.4 um^2
+   * - Flops
+     - 3,978
+     - 4,196
+     - 218
+
+The 218 flops are 150 of history (75 for each row), the two event flops of
+the east edges, the two event flops in the control core and 64 counter bits.
+The top's flops now pass the 4,000 that the plan allowed for 16 scan chains,
+but the new ones are not on scan, so the chains stay as they are (see Test).
 
 
 Clock tree
@@ -1152,6 +1216,11 @@ constraints leave ``test_mode`` and ``scan_en`` free so that every register is
 timed in both states, and the sign-off modes hold them by case analysis.
 ``scan_out`` is tied to 0 in the RTL and the chains are inserted by the flow.
 
+In release 1.1 the 218 flops added by the ECO are outside scan as well. The
+scan ports and chains are those of 1.0, so the m-word histories, the
+marked-row event flops and the counters are not reached by scan test. This is
+a known limit of 1.1.
+
 
 Verification
 ============
@@ -1209,3 +1278,9 @@ successive rows' m words leaving the east edge in steady state, at most 64),
 keys_per_block``. The tile also asserts in simulation that every fold finds
 its first value word in the cycle in which P is loaded. The gate-level run of
 the tile simulates all eight copies as netlists.
+
+Release 1.1 has no testbench of its own yet. Its design description names the
+testbench of 1.0, which expects revision 0x01 in ID and ERROR at 0x018 and
+0x01C, so the runs that read those addresses (``virus``, ``registers`` and
+``core_reset``) cannot pass on 1.1, and no run reads MARKED0 or MARKED1. The
+counting rule is so far checked only by the reference model's own tests.

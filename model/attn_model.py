@@ -7,6 +7,7 @@ import os
 import re
 from dataclasses import dataclass, replace
 from pathlib import Path
+from typing import NamedTuple
 
 PACKAGE = Path(__file__).resolve().parents[1] / "rtl" / "attn_pkg.sv"
 KEYS_RANGE = range(6, 11)
@@ -53,6 +54,9 @@ KEYS = package_keys()
 
 DIM = 64
 COLS = 4
+PHASE_M = 4
+PHASE_L = 13
+PHASE_O = 16
 SCORE_W = 43
 MFIX_W = 44
 EXP2_SCALE = 11819
@@ -495,6 +499,56 @@ def cross_row(state, query, blocks):
         traces.append(trace)
     state, zero_sum = east_edge(state)
     return state, traces, zero_sum
+
+
+# Marked-row counters, release 1.1
+
+MARK_DELAY = (PHASE_O + DIM - 1) - PHASE_M
+COUNTER_MODULUS = 1 << 32
+
+
+class EastPins(NamedTuple):
+    """Flags at the east pins of one row in one cycle."""
+    s_valid: bool = False
+    s_first: bool = False
+    o_valid: bool = False
+    o_mark: bool = False
+
+
+def marked_rows(cycles, initial=0):
+    """MARKED of one east row after the given cycles at its pins, modulo 2^32.
+
+    A cycle counts when a valid marked o word is at the pins and an m word was
+    there exactly MARK_DELAY cycles earlier. The pins are taken as idle before
+    the first cycle, as after a core reset.
+    """
+    pins = [EastPins(*cycle) for cycle in cycles]
+    count = initial
+    for now in range(MARK_DELAY, len(pins)):
+        opened = pins[now - MARK_DELAY]
+        word = pins[now]
+        if opened.s_valid and opened.s_first and word.o_valid and word.o_mark:
+            count += 1
+    return count % COUNTER_MODULUS
+
+
+def east_pins(rows):
+    """Pin flags of back-to-back rows leaving one east row, from phase 0 of the first.
+
+    Each entry of `rows` is a RowState as it leaves the east edge, or None for
+    a slot that carries no row.
+    """
+    pins = [EastPins()] * (DIM * len(rows) + PHASE_O + DIM)
+    for slot, state in enumerate(rows):
+        if state is None:
+            continue
+        start = DIM * slot + DIM
+        pins[start + PHASE_M] = pins[start + PHASE_M]._replace(s_valid=True, s_first=True)
+        pins[start + PHASE_L] = pins[start + PHASE_L]._replace(s_valid=True)
+        for d in range(DIM):
+            mark = state.mark and d == DIM - 1
+            pins[start + PHASE_O + d] = pins[start + PHASE_O + d]._replace(o_valid=True, o_mark=mark)
+    return pins
 
 
 # Float64 comparison

@@ -48,7 +48,7 @@ def test_keys_come_from_the_package():
 
 
 def test_package_sizes_match_the_model():
-    for name in ("DIM", "COLS", "SCORE_W", "MFIX_W", "EXP2_SCALE"):
+    for name in ("DIM", "COLS", "SCORE_W", "MFIX_W", "EXP2_SCALE", "PHASE_M", "PHASE_L", "PHASE_O"):
         assert model.package_parameter(PACKAGE, name) == getattr(model, name), name
 
 
@@ -351,6 +351,175 @@ def test_first_pass_of_ones():
     assert result.l == fp32(model.COLS * model.KEYS)
     assert result.o == (0x3F80,) * model.DIM
     assert not zero_sum
+
+
+# Marked-row counters
+
+# Phases of one row at the east pins, counted from its phase 0
+M_PHASE = 68
+L_PHASE = 77
+WORD_0_PHASE = 80
+WORD_63_PHASE = 143
+
+
+def idle_pins(length):
+    return [model.EastPins()] * length
+
+
+def set_pins(pins, cycle, **flags):
+    pins[cycle] = pins[cycle]._replace(**flags)
+
+
+def leaving_row(mark, count=0):
+    return model.RowState(count, model.FP32_ONE, model.FP32_ONE, (model.FP32_ONE,) * model.DIM, mark=mark)
+
+
+def marked_row(count=0):
+    return leaving_row(True, count)
+
+
+def unmarked_row(count=0):
+    return leaving_row(False, count)
+
+
+def test_mark_delay_is_word_63_after_the_m_word():
+    assert model.MARK_DELAY == WORD_63_PHASE - M_PHASE == 75
+
+
+def test_east_pins_layout():
+    pins = model.east_pins([marked_row()])
+    assert len(pins) == WORD_63_PHASE + 1
+    assert [c for c, flags in enumerate(pins) if flags.s_valid] == [M_PHASE, L_PHASE]
+    assert [c for c, flags in enumerate(pins) if flags.s_first] == [M_PHASE]
+    assert [c for c, flags in enumerate(pins) if flags.o_valid] == list(range(WORD_0_PHASE, WORD_63_PHASE + 1))
+    assert [c for c, flags in enumerate(pins) if flags.o_mark] == [WORD_63_PHASE]
+
+
+def test_marked_row_counted_once():
+    assert model.marked_rows(model.east_pins([marked_row()])) == 1
+
+
+def test_unmarked_row_not_counted():
+    assert model.marked_rows(model.east_pins([unmarked_row()])) == 0
+
+
+def test_hand_built_pair_75_cycles_apart():
+    pins = idle_pins(200)
+    set_pins(pins, 10, s_valid=True, s_first=True)
+    set_pins(pins, 85, o_valid=True, o_mark=True)
+    assert model.marked_rows(pins) == 1
+    assert model.marked_rows([tuple(flags) for flags in pins]) == 1
+
+
+@pytest.mark.parametrize("spacing", [74, 76])
+def test_pair_at_other_spacing_not_counted(spacing):
+    pins = idle_pins(200)
+    set_pins(pins, 10, s_valid=True, s_first=True)
+    set_pins(pins, 10 + spacing, o_valid=True, o_mark=True)
+    assert model.marked_rows(pins) == 0
+
+
+def test_mark_on_word_5_not_counted():
+    pins = model.east_pins([unmarked_row()])
+    set_pins(pins, WORD_0_PHASE + 5, o_mark=True)
+    assert model.marked_rows(pins) == 0
+
+
+def test_missing_word_63_not_counted():
+    pins = model.east_pins([marked_row()])
+    set_pins(pins, WORD_63_PHASE, o_valid=False)
+    assert pins[WORD_63_PHASE].o_mark
+    assert model.marked_rows(pins) == 0
+
+
+def test_m_word_needs_s_first():
+    pins = model.east_pins([marked_row()])
+    set_pins(pins, M_PHASE, s_first=False)
+    assert model.marked_rows(pins) == 0
+
+
+def test_stray_m_word_ending_on_unmarked_word():
+    pins = model.east_pins([marked_row()])
+    stray = WORD_0_PHASE + 20 - 75
+    assert not pins[stray].s_valid
+    set_pins(pins, stray, s_valid=True, s_first=True)
+    assert model.marked_rows(pins) == 1
+
+
+def test_stray_m_word_ending_on_marked_word():
+    pins = model.east_pins([unmarked_row()])
+    set_pins(pins, WORD_0_PHASE + 20, o_mark=True)
+    set_pins(pins, WORD_0_PHASE + 20 - 75, s_valid=True, s_first=True)
+    assert model.marked_rows(pins) == 1
+
+
+def test_stray_m_word_ending_on_no_word():
+    pins = idle_pins(100)
+    set_pins(pins, 0, s_valid=True, s_first=True)
+    assert model.marked_rows(pins) == 0
+
+
+@pytest.mark.parametrize("rows, count", [
+    ([marked_row(), marked_row()], 2),
+    ([marked_row(), unmarked_row()], 1),
+    ([unmarked_row(), marked_row()], 1),
+    ([marked_row(), None, marked_row(2)], 2),
+    ([marked_row(1)] * 10, 10),
+])
+def test_back_to_back_rows(rows, count):
+    assert model.marked_rows(model.east_pins(rows)) == count
+
+
+def test_counter_wraps_at_2_to_the_32():
+    pins = model.east_pins([marked_row(), marked_row()])
+    assert model.marked_rows(pins, initial=(1 << 32) - 1) == 1
+    assert model.marked_rows(model.east_pins([unmarked_row()]), initial=(1 << 32) - 1) == (1 << 32) - 1
+
+
+def test_history_starts_empty():
+    pins = model.east_pins([marked_row()])
+    assert model.marked_rows(pins[M_PHASE + 1:]) == 0
+    assert model.marked_rows(pins[M_PHASE:]) == 1
+
+
+def test_row_marked_by_tile_0_1_counted_on_leaving():
+    query = (ONE,) * model.DIM
+    block = uniform_block(ONE, ONE)
+    state = model.first_pass(2)
+    for column in range(model.COLS):
+        state, trace = model.fold(state, query, block, whole=column != 1)
+        assert trace.fault == (column == 1)
+    state, zero_sum = model.east_edge(state)
+    assert (state.count, state.mark, zero_sum) == (1, True, False)
+    assert model.marked_rows(model.east_pins([state])) == 1
+
+    # the next cluster never clears the mark, so it counts the row again
+    state, _, _ = model.cross_row(state, query, [block] * model.COLS)
+    assert (state.count, state.mark) == (0, True)
+    assert model.marked_rows(model.east_pins([state])) == 1
+
+
+def test_zero_sum_row_counted():
+    state, traces, zero_sum = model.cross_row(model.first_pass(1), (ONE,) * model.DIM,
+                                              [uniform_block(ONE, ONE, mask=0)] * model.COLS)
+    assert not any(trace.folded or trace.fault for trace in traces)
+    assert zero_sum and state.mark and state.o == (0,) * model.DIM
+    assert model.marked_rows(model.east_pins([state])) == 1
+
+
+def test_zero_sum_row_without_word_63_not_counted():
+    state, _, zero_sum = model.cross_row(model.first_pass(1), (ONE,) * model.DIM,
+                                         [uniform_block(ONE, ONE, mask=0)] * model.COLS)
+    assert zero_sum
+    pins = model.east_pins([state])
+    set_pins(pins, WORD_63_PHASE, o_valid=False)
+    assert model.marked_rows(pins) == 0
+
+
+def test_finished_row_arriving_marked_counted():
+    state, _, _ = model.cross_row(marked_row(0), (ONE,) * model.DIM, [uniform_block(ONE, ONE)] * model.COLS)
+    assert state == marked_row(0)
+    assert model.marked_rows(model.east_pins([state])) == 1
 
 
 # Agreement with float64 attention
