@@ -164,16 +164,18 @@ cluster-equiv: $(CLUSTER_NETLIST)
 CLUSTER_EQUIV_FINAL = $(realpath $(BUILD_DIR))/cluster/equiv_final
 CLUSTER_EQUIV_FINAL_NETLIST ?= $(CLUSTER_BUILD)/final.v
 CLUSTER_EQUIV_REWIRE ?=
+CLUSTER_EQUIV_FINAL_SOURCES ?= $(CLUSTER_SOURCES)
+CLUSTER_EQUIV_FINAL_STAGES ?= $(CLUSTER_SYNTH)/stages
 
 .PHONY: cluster-equiv-final cluster-equiv-final-selftest
 cluster-equiv-final:
 	rm -rf $(CLUSTER_EQUIV_FINAL) && mkdir -p $(CLUSTER_EQUIV_FINAL)/in
 	$(PYTHON) $(PROJECT_DIR)/scripts/drop_output.py $(CLUSTER_EQUIV_FINAL_NETLIST) scan_out $(CLUSTER_EQUIV_REWIRE) \
 	  > $(CLUSTER_EQUIV_FINAL)/in/net.v
-	cp -r $(CLUSTER_SYNTH)/stages $(CLUSTER_EQUIV_FINAL)/in/stages
+	cp -r $(CLUSTER_EQUIV_FINAL_STAGES) $(CLUSTER_EQUIV_FINAL)/in/stages
 	gatesyn ref --top attn_cluster $(addprefix --lib ,$(CLUSTER_EQUIV_LIBS)) --threads $(THREADS) \
 	  --findings $(CLUSTER_EQUIV_FINAL)/in/ref.findings -o $(CLUSTER_EQUIV_FINAL)/in/ref.v --remove-port scan_out \
-	  $(CLUSTER_SOURCES) > $(CLUSTER_EQUIV_FINAL)/ref.log 2>&1
+	  $(CLUSTER_EQUIV_FINAL_SOURCES) > $(CLUSTER_EQUIV_FINAL)/ref.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \

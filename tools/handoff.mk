@@ -10,9 +10,11 @@ HANDOFF_PYTHON ?= python3
 HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-HANDOFF_CLUSTER = $(BUILD_DIR)/cluster
+HANDOFF_CLUSTER ?= $(BUILD_DIR)/cluster
 HANDOFF_TILE = $(BUILD_DIR)/tile
 HANDOFF_SIGNOFF = $(BUILD_DIR)/signoff
+HANDOFF_CLUSTER_SIGNOFF ?= $(HANDOFF_SIGNOFF)/cluster
+HANDOFF_SOURCES ?= $(PROJECT_DIR)
 
 # Tools
 HANDOFF_TIMER = laypnr -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -48,8 +50,8 @@ HANDOFF_COPIES = $(HANDOFF_CLUSTER)/final.gds:attn_cluster.gds $(HANDOFF_CLUSTER
   $(HANDOFF_TILE)/attn_tile.lef:attn_tile.lef $(HANDOFF_TILE)/final.v:attn_tile.v \
   $(foreach view,slow typical fast,$(HANDOFF_CLUSTER)/attn_cluster_$(view).lib:attn_cluster_$(view).lib \
     $(HANDOFF_TILE)/attn_tile_$(view).lib:attn_tile_$(view).lib) \
-  $(foreach level,cluster tile,$(foreach corner,SS TT FF, \
-    $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef:attn_$(level)_$(corner).spef)) \
+  $(foreach corner,SS TT FF,$(HANDOFF_CLUSTER_SIGNOFF)/parasitics/$(corner).spef:attn_cluster_$(corner).spef \
+    $(HANDOFF_SIGNOFF)/tile/parasitics/$(corner).spef:attn_tile_$(corner).spef) \
   $(PROJECT_DIR)/views/thermal_sensor.lef:thermal_sensor.lef \
   $(foreach corner,ss tt ff,$(PROJECT_DIR)/views/thermal_sensor_$(corner).lib:thermal_sensor_$(corner).lib) \
   $(PROJECT_DIR)/tb/thermal_sensor_model.sv:thermal_sensor_model.sv \
@@ -81,6 +83,7 @@ handoff-sdc:
 handoff-activity:
 	mkdir -p $(HANDOFF_WORK)
 	PLATFORM_DIR=$(HANDOFF_PLATFORM) ACTIVITY_BUILD=$(HANDOFF_WORK)/activity ACTIVITY_CHECK=$(HANDOFF_WORK)/handoff_activity.check \
+	  ACTIVITY_SOURCES=$(HANDOFF_SOURCES) \
 	  ACTIVITY_SAIF=$(HANDOFF)/attn_cluster_virus.saif ACTIVITY_NETLISTS="$(HANDOFF)/attn_cluster.v $(HANDOFF)/attn_tile.v" \
 	  ACTIVITY_SIMULATE="$(HANDOFF_SIMULATE)" ACTIVITY_SIMULATE_RECORD="$(HANDOFF_SIMULATE_RECORD)" \
 	  $(PROJECT_DIR)/scripts/handoff_activity.sh
