@@ -10,16 +10,26 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/ci.mk
 include tools/handoff.mk
+include tools/eco.mk
 
-.PHONY: test ci model-test function function-tile function-cluster early early-tile early-cluster \
+.PHONY: test ci model-test function function-tile function-cluster function-eco early early-tile early-cluster \
   floorplan-check cluster-floorplan-check tile-placed-check signoff views
 
 # What CI runs on every landing
 test: ci
 
-ci: model-test check-selftest function tile-place tile-placed-check tile-placed-check-selftest floorplan-check \
-  tile-equiv-placed early cluster-floorplan-check equiv-final-selftest
+# The testbench runs and the layout steps go side by side, each group in order.
+ci: model-test check-selftest
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
 	@echo "CI: every step passed"
+
+.PHONY: ci-function ci-layout
+ci-function:
+	$(MAKE) -j 1 function
+
+ci-layout:
+	$(MAKE) -j 1 tile-place tile-placed-check tile-placed-check-selftest floorplan-check tile-equiv-placed early \
+	  cluster-floorplan-check equiv-final-selftest
 
 # Reference model
 model-test:
@@ -29,13 +39,18 @@ model-test:
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
 
-function: function-tile function-cluster
+function: function-tile function-cluster function-eco
 
 function-tile:
 	$(SIGNOFF) run signoff/tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tile.function
 
 function-cluster:
 	$(SIGNOFF) run signoff/cluster.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/cluster.function
+
+# Release 1.1 on its patched copy, with the fault that runs its bench on the RTL of 1.0
+function-eco: eco-sources
+	$(SIGNOFF) run signoff/cluster_eco1.toml --only $(FUNCTION_CHECKS),faults -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/cluster_eco1.function
 
 # Constraints and taps of every level before routing
 early: early-tile early-cluster
@@ -80,7 +95,26 @@ signoff:
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) cluster-final || status=1; \
 	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) eco-final || status=1; \
+	$(SIGNOFF) run signoff/cluster_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
+	exit $$status
+
+# The project's own checks on release 1.1: the same scripts on the ECO's final netlist, layout and parasitics,
+# and the equivalence of its netlist with the patched RTL, which must fail on the netlist of release 1.0
+ECO_SIGNOFF = $(BUILD_DIR)/signoff/cluster_eco1
+ECO_CHECK_SETTINGS = CHECK_BUILD=$(BUILD_DIR)/checks_eco CLUSTER_DESIGN=$(ECO_SIGNOFF)/layout/final.def \
+  CLUSTER_NETLIST_FINAL=$(ECO_SIGNOFF)/layout/final.v CLUSTER_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef \
+  FOURSTATE_SOURCES="$(ECO_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv,$(wildcard $(ECO_SOURCES)/rtl/*.sv))"
+
+.PHONY: checks-eco
+checks-eco: eco-sources
+	status=0; \
+	$(MAKE) -k check-fourstate check-slvt-cluster check-scan-cluster check-flat-timing check-skew \
+	  $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) eco-equiv-final || status=1; \
+	$(MAKE) eco-equiv-final-selftest || status=1; \
 	exit $$status
 
 # Release 1.1
@@ -110,12 +144,38 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJ
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 
-.PHONY: views
-views: tile-views cluster-views
+.PHONY: views views-1.0 views-pins views-pins-selftest
+HANDOFF_1_1 = HANDOFF_CLUSTER=$(ECO_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_eco1 \
+  HANDOFF_SOURCES=$(ECO_SOURCES)
+
+# Release 1.1, from the ECO's database, whose abstract pins must equal those of 1.0
+views: tile-views cluster-views eco-views
 	rm -rf $(HANDOFF_WORK)
 	status=0; \
-	$(MAKE) handoff-files || status=1; \
-	$(MAKE) handoff-sdc || status=1; \
-	$(MAKE) handoff-activity || status=1; \
-	$(MAKE) views-check || status=1; \
+	$(MAKE) handoff-files $(HANDOFF_1_1) || status=1; \
+	$(MAKE) handoff-sdc $(HANDOFF_1_1) || status=1; \
+	$(MAKE) handoff-activity $(HANDOFF_1_1) || status=1; \
+	$(MAKE) views-check $(HANDOFF_1_1) || status=1; \
+	$(MAKE) views-pins || status=1; \
+	$(MAKE) views-pins-selftest || status=1; \
 	exit $$status
+
+# Release 1.0, in a folder of its own
+views-1.0: tile-views cluster-views
+	status=0; \
+	for step in handoff-files handoff-sdc handoff-activity views-check; do \
+	  $(MAKE) $$step HANDOFF=$(BUILD_DIR)/handoff_1.0 HANDOFF_WORK=$(BUILD_DIR)/handoff_1.0_work || status=1; \
+	done; \
+	exit $$status
+
+views-pins:
+	$(PYTHON) scripts/compare_pins.py $(CLUSTER_BUILD)/attn_cluster.lef $(ECO_BUILD)/attn_cluster.lef
+
+# The comparison must fail on an abstract with one pin shape moved by a track.
+views-pins-selftest:
+	mkdir -p $(BUILD_DIR)/checks
+	awk '!done && /^ *RECT/ { $$2 = $$2 + 0.036; done = 1 } { print }' $(ECO_BUILD)/attn_cluster.lef \
+	  > $(BUILD_DIR)/checks/attn_cluster_moved_pin.lef
+	if $(PYTHON) scripts/compare_pins.py $(CLUSTER_BUILD)/attn_cluster.lef $(BUILD_DIR)/checks/attn_cluster_moved_pin.lef; \
+	then echo "SELFTEST FAIL abstract_pins passed a moved pin"; exit 1; \
+	else echo "SELFTEST PASS abstract_pins failed on a moved pin"; fi

@@ -26,9 +26,11 @@ fi
 
 # Sources
 # The RTL run finds the window. The sensor stub drives nothing, so its behavioural model replaces it.
-bench=("$project/tb/attn_ref_pkg.sv" "$project/tb/attn_cluster_tb.sv" "$project/flow/handoff/virus_window.sv")
-rtl=("$project/rtl/attn_pkg.sv")
-for file in "$project"/rtl/*.sv; do
+# ACTIVITY_SOURCES names a folder with a changed copy of rtl/ and tb/, such as a patched release.
+sources=${ACTIVITY_SOURCES:-$project}
+bench=("$sources/tb/attn_ref_pkg.sv" "$sources/tb/attn_cluster_tb.sv" "$project/flow/handoff/virus_window.sv")
+rtl=("$sources/rtl/attn_pkg.sv")
+for file in "$sources"/rtl/*.sv; do
   case $(basename "$file") in
     attn_pkg.sv | thermal_sensor.sv) ;;
     *) rtl+=("$file") ;;
@@ -40,7 +42,7 @@ rtl+=("$project/tb/thermal_sensor_model.sv" "$project/tb/asap7_icg_model.sv")
 # The kit models its RVT cells only. The other flavours are logically the same, so the copies that are
 # simulated name the RVT cell in their place, and cells without pins are left out. Instance and net names
 # are kept, so the activity fits the netlists as they are handed off.
-gates=("$project/rtl/attn_pkg.sv")
+gates=("$sources/rtl/attn_pkg.sv")
 for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
   gates+=("$platform/verilog/stdcell/asap7sc7p5t_$group.v")
 done

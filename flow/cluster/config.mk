@@ -102,3 +102,9 @@ export HOLD_SLACK_MARGIN = 8
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ECO of release 1.1
+# Leaf nets of the clock tree take added flops up to this many sinks. Leaves of release 1.0 carry 24 to 41.
+export ECO_LEAF_SINKS = 36
+# Nets of more pins than this (resets, enables) do not pull added cells towards their other pins.
+export ECO_PULL_PINS = 16
