@@ -30,8 +30,10 @@ Also open, and written down in the README:
 * IR drop at 85 C is an estimate from the 25 C typical library.
 * The thermal sensor's current is a planning figure.
 * One tile IR spot at a leaf clock buffer, within its share, was not treated.
-* Three mutants survive the bench, one of them equivalent, each explained in
-  the testbench notes.
+* Three mutants survive the bench, each explained in the testbench notes.
+  Two are equivalent: tile 12 everywhere, and tile 97 within the cluster,
+  which never gives a tile a reset of one cycle. The third, cluster 105,
+  changes only the data of a write's response, which has no defined value.
 
 Hand-off views
 ==============
