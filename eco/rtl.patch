@@ -165,7 +165,7 @@ diff -ru -x '*.orig' a/rtl/attn_east_edge.sv b/rtl/attn_east_edge.sv
 +      row_marked <= 1'b0;
 +    end else begin
 +      m_history <= {m_history[MARK_DELAY-2:0], s_valid[LAST-1] && s_first[LAST-1]};
-+      row_marked <= m_history[MARK_DELAY-2] && o_valid[LAST-1] && o_mark_feed[LAST];
++      row_marked <= m_history[MARK_DELAY-1] && o_valid[LAST-1] && o_mark_feed[LAST];
 +    end
 +  end
 +
