@@ -1000,8 +1000,8 @@ The figures below come from synthesis of the patched RTL and of the RTL of
 
 The 218 flops are 150 of history (75 for each row), the two event flops of
 the east edges, the two event flops in the control core and 64 counter bits.
-The top's flops now pass the 4,000 that the plan allowed for 16 scan chains,
-but the new ones are not on scan, so the chains stay as they are (see Test).
+The top's flops now come to 4,196. Its 20 chains hold 5,000, and the added
+flops go into the 19 chains of the core clock (see Test).
 
 
 Clock tree
@@ -1216,10 +1216,10 @@ constraints leave ``test_mode`` and ``scan_en`` free so that every register is
 timed in both states, and the sign-off modes hold them by case analysis.
 ``scan_out`` is tied to 0 in the RTL and the chains are inserted by the flow.
 
-In release 1.1 the 218 flops added by the ECO are outside scan as well. The
-scan ports and chains are those of 1.0, so the m-word histories, the
-marked-row event flops and the counters are not reached by scan test. This is
-a known limit of 1.1.
+In release 1.1 the 218 flops added by the ECO are scan flops too. The ECO
+splices them into the core clock's chains beside the nearest flop of 1.0 whose
+chain has room, a unit's flops in their shift order, and the chains then reach
+the limit of 250. The scan ports and their pins are those of 1.0.
 
 
 Verification
@@ -1279,8 +1279,8 @@ keys_per_block``. The tile also asserts in simulation that every fold finds
 its first value word in the cycle in which P is loaded. The gate-level run of
 the tile simulates all eight copies as netlists.
 
-Release 1.1 has no testbench of its own yet. Its design description names the
-testbench of 1.0, which expects revision 0x01 in ID and ERROR at 0x018 and
-0x01C, so the runs that read those addresses (``virus``, ``registers`` and
-``core_reset``) cannot pass on 1.1, and no run reads MARKED0 or MARKED1. The
-counting rule is so far checked only by the reference model's own tests.
+Release 1.1 has a bench of its own, the bench of 1.0 with a patch in
+``eco/``. It reads ID as 0x46410702, finds 0x018 and 0x01C mapped, and checks
+MARKED0 and MARKED1 against its own count of the marked rows that leave each
+east row, in the ``registers``, ``random`` and ``core_reset`` runs, reads
+across an increment included.

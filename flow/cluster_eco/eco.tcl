@@ -61,6 +61,32 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 951 "Removed [llength $ties] tie cells that drive nothing."
 
+# Scan flops in place of the added plain ones
+# The top is full scan, so each added DFFHQN becomes the SDFH of its drive and flavour, as in the floorplan
+# stage of release 1.0. They join the chains once they have places.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[start_cell $inst] || ![regexp {^DFFHQNx([1-3])_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> drive flavour]} {
+    continue
+  }
+  set name [$inst getName]
+  set pins {}
+  foreach pin {CLK D QN} {
+    dict set pins $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  $scan_flop setLocation {*}$location
+  dict for {pin net} $pins {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  incr swapped
+}
+utl::info FLW 958 "Swapped $swapped added flops for scan flops."
+
 # Cells that the ECO added
 set added {}
 foreach inst [$block getInsts] {
@@ -150,6 +176,167 @@ foreach inst $added {
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
 }
+
+# Chains
+# Each chain of the top is traced back from its scan output through repeaters. Added flops are spliced into
+# the core-clock chain of the nearest flop of release 1.0 whose chain has room below CLUSTER_CHAIN_LENGTH,
+# a unit's flops in the order of their names, which for the histories is their shift order. A splice after
+# flop F hands the net that fed F's successor to the first added flop and moves the successor's scan input
+# to the last one, so that no cell of release 1.0 loses a connection.
+proc repeated_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return none
+}
+
+set successor [dict create]
+set chain_of [dict create]
+set chain_length [dict create]
+set chains 0
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} {
+    continue
+  }
+  set flop [repeated_source [$port getNet]]
+  if {$flop eq "" || ![string match SDFH* [[$flop getMaster] getName]] ||
+      [clock_port [[$flop findITerm CLK] getNet]] ne "clk"} {
+    continue
+  }
+  incr chains
+  set next $port
+  set length 0
+  while {$flop ne "" && [string match SDFH* [[$flop getMaster] getName]]} {
+    dict set successor [$flop getName] $next
+    dict set chain_of [$flop getName] [$port getName]
+    incr length
+    set next $flop
+    set flop [repeated_source [[$flop findITerm SI] getNet]]
+  }
+  dict set chain_length [$port getName] $length
+}
+utl::info FLW 959 "Traced $chains core-clock chains of [dict size $chain_of] flops."
+
+proc scan_input {object} {
+  if {[string match *dbBTerm* $object]} {
+    return $object
+  }
+  return [$object findITerm SI]
+}
+
+proc output_net {flop} {
+  set pin [$flop findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+    $pin connect $net
+  }
+  return $net
+}
+
+set groups [dict create]
+foreach inst $added {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend groups [unit_of [$inst getName]] $inst
+  }
+}
+set scan_nets {}
+set spliced 0
+dict for {unit flops} $groups {
+  set flops [lmap name [lsort -dictionary [lmap flop $flops {$flop getName}]] {$block findInst $name}]
+  while {[llength $flops] > 0} {
+    lassign [centre [lindex $flops 0]] x y
+    set best ""
+    set best_distance 0
+    dict for {name port} $chain_of {
+      if {[dict get $chain_length $port] >= $::env(CLUSTER_CHAIN_LENGTH)} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {![start_cell $inst]} {
+        continue
+      }
+      lassign [centre $inst] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 960 "No core-clock chain has room for [[lindex $flops 0] getName]."
+    }
+    set port [dict get $chain_of [$best getName]]
+    set room [expr {$::env(CLUSTER_CHAIN_LENGTH) - [dict get $chain_length $port]}]
+    set chunk [lrange $flops 0 [expr {$room - 1}]]
+    set flops [lrange $flops $room end]
+
+    set next [dict get $successor [$best getName]]
+    set next_input [scan_input $next]
+    set fed [$next_input getNet]
+    set enable [[$best findITerm SE] getNet]
+    set previous $fed
+    foreach flop $chunk {
+      [$flop findITerm SI] connect $previous
+      [$flop findITerm SE] connect $enable
+      set previous [output_net $flop]
+      dict set chain_of [$flop getName] $port
+    }
+    $next_input disconnect
+    $next_input connect $previous
+    lappend scan_nets $fed $previous
+    dict set successor [$best getName] [lindex $chunk 0]
+    for {set index 0} {$index < [llength $chunk] - 1} {incr index} {
+      dict set successor [[lindex $chunk $index] getName] [lindex $chunk $index+1]
+    }
+    dict set successor [[lindex $chunk end] getName] $next
+    dict incr chain_length $port [llength $chunk]
+    incr spliced [llength $chunk]
+  }
+}
+foreach net [lsort -unique $scan_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set longest 0
+dict for {port length} $chain_length {
+  set longest [expr {max($longest, $length)}]
+}
+utl::info FLW 961 "Spliced $spliced added flops into the core-clock chains, now at most $longest long."
 
 # Clocks of the added registers
 # The netlist update hangs each added flop on some net of its clock, once on a branch of the trunk and up to
