@@ -136,6 +136,12 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJ
 	done
 	touch $@
 
+# Picture of the ECO: the cells it added and removed over the placed cells of release 1.0
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON) scripts/eco_picture.py $(CLUSTER_BUILD)/final.def $(ECO_BUILD)/final.def doc/figures/cluster_eco1_cells.png \
+	  --title "Release 1.1: cells added and removed by the ECO on the routed top of release 1.0"
+
 # Hand-off views for chip integration
 # The cluster's GDS, abstract, netlist, timing views and constraints, the tile's and the sensor's views, the
 # parasitics of the last sign-off runs, the power-virus activity and the IR maps, gathered in one folder with a

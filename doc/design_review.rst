@@ -8,7 +8,8 @@ and mode changes, and the area, pin, timing, clock and power budgets. Each
 row below is a case that failed, with the change that followed (or the
 reason for none) and the test or run that shows it. Rows 1 to 19 come from
 the first review. A second review of the revised plan found rows 20 to 23.
-Row 24 was found by a directed bench case after the first RTL freeze.
+Row 24 was found by a directed bench case after the first RTL freeze. Rows
+25 to 27 come from the review of release 1.1, below.
 The cases and figures are those of the plan, at eight keys per block. The
 trial placement set seven later, inside the range the plan accepts. Bench runs
 are named by their ``+test=`` argument, and ``random`` runs with seeds 1 and 2.
@@ -258,6 +259,7 @@ A case that no run covers yet says so.
      - ``framing`` (a stray m word as the third state on both rows, and a
        fold arriving while one or two stray rows wait)
 
+
 The reviews also worked through these points and found no fault: the mesh
 alignment with its 3-cycle row and column lags, the value phase of 76 + d, the
 throughput of ``2*KEYS`` multiply-accumulates per tile per cycle with no
@@ -267,3 +269,57 @@ and a cluster of about 350 by 165 um, the pins per edge, the port budgets, and
 the memory that sign-off needs at each level. The gate-level run of the tile
 simulates all eight copies as netlists, about 208,000 cells, and is tried
 early to confirm that it fits.
+
+Release 1.1
+-----------
+
+The change for release 1.1 (the marked-row counters and revision 0x02) was
+reviewed the same way, against the requirements, the specification of both
+releases and the RTL patch, before its bench and layout were final. Cases were
+worked by hand and in small simulations of the patched east edge and cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 25
+     - A row whose word 63 leaves marked 75 cycles after its m word is never
+       counted, and a mark on word 62 is. The event read the m-word history
+       one stage early, so it paired each word with the m word 74 cycles
+       before it, and the history's last flop drove nothing.
+     - serious
+     - The event reads the history's last stage, which holds the m word of
+       75 cycles before the word at the pins.
+     - ``registers``, ``random`` and ``core_reset`` of the 1.1 bench, the
+       model's marked-row tests (74 and 76 cycles apart are not counted)
+   * - 26
+     - The 218 flops that the ECO adds would be left off scan, which breaks
+       the full-scan target. The reason given, that the top's 16 chains hold
+       4,000 flops, was stale: the top has 20 chains.
+     - serious
+     - The ECO swaps the added flops for scan flops and splices them into
+       the core clock's chains, which reach 250 flops at most.
+     - the scan shift simulation on the 1.1 netlist, through all 148 chains
+   * - 27
+     - Release 1.1 had no bench of its own, so the 1.0 bench failed on the
+       new revision and addresses, no run read MARKED0 or MARKED1, and make
+       built no 1.1 layout.
+     - minor
+     - The bench patch in ``eco/``, the ECO stages and the 1.1 sign-off
+       configuration in make, and 1.1 in ``make signoff``.
+     - the 1.1 bench, and its fault run on the RTL of 1.0
+
+For release 1.1 these cases held: a marked word 63 in the cycle in which
+``rst_n`` falls or rises, and a word whose m word came before a core reset; a
+read of MARKED0 across increments (278 reads, each between the values at the
+address phase and at the response); a row marked by two tiles, and one marked
+by a tile and from the west, each counted once; stray m words alone, beside a
+row and ahead of a marked word; a fabric reset during a MARKED0 read and the
+access after it; the decode of 0x18, 0x1C, 0x20, 0x38, 0x7FC and 0xFFC; the
+wrap of the counters; the spacing of 75 cycles, the worked examples' cycles
+and the count of 218 flops.
