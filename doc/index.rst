@@ -16,3 +16,5 @@ Furlong-ATTN is an eight-tile online-softmax attention cluster in ASAP7 at
   the plan, what was changed, and the run that covers each.
 * `Release 1.0 <release_1.0.rst>`_ names the commit of the release run, its
   status and the hand-off views.
+* `Release 1.1 <release_1.1.rst>`_ names the commit of the release run, what
+  changed from 1.0 as an ECO, its status and the hand-off views.

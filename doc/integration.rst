@@ -16,6 +16,13 @@ its east pins face the next cluster's west pins at the same heights and its
 north and south pins face the memory tiles. The block routes signals on M2 to M7, and M8 and M9 carry its
 power only.
 
+These notes hold for release 1.1 and, where they say so, for 1.0. Release 1.1
+adds two read-only registers and changes the revision in ID, as an ECO on the
+routed layout of 1.0. Its abstract has the same size, pins, pin shapes and
+layers as that of 1.0, so the chip swaps the views of 1.1 for those of 1.0
+without moving anything. Its netlist, timing views, parasitics, constraints
+and activity are new and replace the old ones together.
+
 
 Pins
 ====
@@ -251,7 +258,8 @@ chain mixes ``clk`` and ``hclk``.
      - ``hclk``
      - West, south part.
    * - Top, core
-     - The rest, up to 147
+     - The rest, up to 147; in release 1.1 they also hold the 218 flops of
+       the marked-row counters, and reach 250 flops
      - ``clk``
      - West, south part.
 
@@ -267,8 +275,12 @@ test pins are timed against both clocks, with 200 ps outside the cluster for
 Hand-off views
 ==============
 
-``make views`` builds both levels if needed and gathers what the chip needs
-in one folder, ``build/handoff``. Its ``MANIFEST.rst`` is generated with the
+``make views`` builds both levels and the ECO of release 1.1 if needed and
+gathers what the chip needs for release 1.1 in one folder, ``build/handoff``.
+It also compares the abstract of 1.1 with that of 1.0 (size, every pin, its
+direction, use, layers and rectangles) and fails on any difference, and shows
+that comparison failing once on a copy with one pin moved by a track.
+``make views-1.0`` gathers the views of release 1.0 in ``build/handoff_1.0``. Its ``MANIFEST.rst`` is generated with the
 folder and lists every file with the make target and step that made it and the
 checks that read it. Nothing in the folder names a file of the project or of
 an installation.
@@ -328,7 +340,8 @@ result. It checks that:
 * every SPEF annotates its level's netlist, with no net of the SPEF missing
   from the netlist, no driver left in part, and no driver without
   parasitics unless it is a tie cell or nothing reads it (the cluster's
-  netlist holds 148 tie cells that scan stitching left unconnected, 25 unread
+  netlist of release 1.0 holds 148 tie cells that scan stitching left
+  unconnected, which the ECO of 1.1 removes, and both releases hold 25 unread
   carry outputs and the unused ``ahb_htrans[0]``),
 * the cluster's GDS places the tile eight times and its tile cell is the
   layout of ``attn_tile.gds``,

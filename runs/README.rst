@@ -272,3 +272,58 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,779 / 2,812
      - signoff_whole_clean.rst, handoff_views.rst
+   * - ECO, the synthesized netlist as target
+     - before d53b37c
+     - cluster_eco1
+     - netlist update; 3,970 scan flops changed kind, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - eco1.rst
+   * - ECO, repair of every net
+     - before 39afbf7
+     - cluster_eco1
+     - routed; 395 hold buffers on 1.0 paths, 12 cells of 1.0 shifted
+     - +31.9 (global route)
+     - 0
+     - +8.2 (global route)
+     - 0
+     - 0
+     - --
+     - eco1.rst
+   * - ECO, added cells at the die's middle
+     - before 39afbf7
+     - cluster_eco1
+     - sign-off timing; slew 0.3555 ns over 0.32 ns at a history flop
+     - +24.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - --
+     - eco1.rst
+   * - ECO, added cells at their own unit
+     - 39afbf7, bench of 1.0
+     - cluster_eco1
+     - whole sign-off but DRC; layout, timing and equivalence pass, bench of 1.0 fails on the new ID
+     - +23.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - --
+     - eco1.rst
+   * - ECO with the added flops on scan, bench of 1.1
+     - 4259601
+     - cluster_eco1
+     - whole sign-off; all pass but levels (tile GDS merged again in this build), record (no row yet) and the rtl tool row
+     - +23.1
+     - 0
+     - +7.3
+     - 0
+     - 0 beyond stock
+     - 2,928
+     - eco1.rst
