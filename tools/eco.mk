@@ -48,7 +48,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/target.v $(CLUSTER_RESULTS)/6_final.od
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/cluster_eco/eco.tcl ECO_TARGET_NETLIST=$(ECO_BUILD)/target.v \
 	  ECO_NETLIST_HOOK=$(PROJECT_DIR)/tools/eco_netlist.tcl \
 	  ECO_REMOVED_CELLS=$(ECO_BUILD)/removed_cells.txt RUN_LOG_NAME_STEM=6_0_eco > /dev/null
-	grep -E 'FLW-095|ECO-00|ECO global route' $(ECO_LOGS)/6_0_eco.log
+	grep -E 'FLW-09[56]|ECO-00|ECO global route' $(ECO_LOGS)/6_0_eco.log
 	test -s $@
 
 # Final report, netlist, DEF and GDS with the tiles merged in, as for release 1.0
