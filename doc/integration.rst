@@ -110,9 +110,11 @@ cluster's port registers, with the external delays of the specification
 (section Timing budgets). Every cluster has the same insertion delay, so the
 chip's skew between the ``clk`` pins of two neighbours adds straight to those
 budgets. The mean arrival of ``clk`` at the cluster's port registers, its
-insertion delay as the budgets see it, is 417.9 ps at SS, 305.2 ps at TT and
-242.3 ps at FF, and those registers lie within 21.3 ps of that mean (whole
-sign-off run of the cluster, see "What was run").
+insertion delay as the budgets see it, is 422.0 ps at SS, 308.1 ps at TT and
+244.5 ps at FF in release 1.1, and those registers lie within 23.6 ps of that
+mean (whole sign-off run of release 1.1, see "What was run"). Release 1.0 had
+417.9, 305.2 and 242.3 ps, within 21.3 ps, so a chip that moves from 1.0 to
+1.1 sees 4.1 ps more insertion at SS on every cluster alike.
 
 
 Clocks and resets
@@ -194,17 +196,17 @@ does not use itself.
      - 0.359%
      - 0.406%
      - 0.5%
-   * - Top, 122.6 mW the cluster
-     - 1.001%
-     - 0.893%
+   * - Top, 122.96 mW the cluster (release 1.1)
+     - 1.010%
+     - 0.914%
      - 1.9%
    * - Both, at 1.25 times the power
-     - 1.70%
-     - 1.62%
+     - 1.71%
+     - 1.65%
      - 3%
    * - Left to the chip at 1.25 times the power
-     - 1.30%
-     - 1.38%
+     - 1.29%
+     - 1.35%
      -
 
 The power is that of the bench's ``+test=virus`` run on the final netlists,
@@ -212,8 +214,9 @@ with every clock gate forced open. It includes 0.07 mW in each tile for the
 thermal sensor, a planning figure of 100 uA from VDD, since the sensor's views
 carry no power. The kit's only typical library is at 25 C. The specification
 (section Temperature) estimates that 85 C adds about 1.4% to the power through
-leakage, and bounds it at 24%, which would still leave the cluster at 2.10%
-and 2.01%. The maps of both levels, before and after the hot-spot fixes, are
+leakage, and bounds it at 24%. Scaled the same way, release 1.1 comes to
+1.74% and 1.67% at 85 C and at most 2.12% and 2.05%; these are estimates,
+not runs. Release 1.0's top dropped 1.001% and 0.893% at 122.6 mW. The maps of both levels, before and after the hot-spot fixes, are
 in the hand-off folder (``*_ir_spots_before.png`` and ``*_after.png``).
 
 
@@ -357,17 +360,19 @@ What was run
 ============
 
 The figures in these notes come from one ``make signoff`` from a clean
-checkout (run record "Whole sign-off from a clean checkout"): both levels laid
-out from RTL, the whole sign-off of each, and the project's own checks. The
-tile's sign-off passes. The cluster's passes every check but ``rtl``, which
-reads the east edges' stage arrays in the wrong order and is kept open as a
-tool fault; the project's own equivalence proof of the final netlist against
-the RTL passes in its place.
+checkout of commit 4259601 (run record "Whole sign-off of release 1.1"): both
+levels of release 1.0 laid out from RTL, the ECO of release 1.1, the whole
+sign-off of the tile, of 1.0's cluster and of 1.1's cluster, and the
+project's own checks on both releases, then ``make views``. The tile's
+sign-off passes. Each cluster's passes every check but ``rtl``, which reads
+the east edges' stage arrays in the wrong order and is kept open as a tool
+fault; the project's own equivalence proof of each final netlist against its
+RTL passes in its place.
 
 What was not run, or was only sampled:
 
 * DRC runs on windows of 10 um that the check draws, a fifth of the cluster
-  (149 of 741) and 36 of the tile's 81, and a second draw on the cluster.
+  (149 of 741) and 36 of the tile's 81, and a second draw on each.
   The rest of the die has not seen the deck.
 * LVS traces the metal and vias to every cell pin, supplies included. The
   kit has no LVS deck, so no device was extracted.

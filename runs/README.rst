@@ -327,3 +327,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 2,928
      - eco1.rst
+   * - make signoff and make views, release 1.1
+     - 4259601
+     - tile, cluster, cluster_eco1
+     - tile PASS, cluster and cluster_eco1 OPEN (rtl tool rows), own checks, read-back and pin comparison pass
+     - +31.0 / +36.4 / +23.1
+     - 0
+     - +6.6 / +7.2 / +7.3
+     - 0
+     - 0 beyond stock
+     - 3,779 / 2,812 / 2,928
+     - signoff_release_1_1.rst, eco1.rst

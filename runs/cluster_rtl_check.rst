@@ -74,3 +74,20 @@ gave the same result in 106 s::
             gen_east[0].u_east_edge.gen_stage[10].s_count_stage[0], ... and 1085 more [open: tool: ...]
 
 The row stays as it was.
+
+Release 1.1
+-----------
+
+The check meets the same arrays in release 1.1. In the release run of commit 4259601 (record "Whole sign-off
+of release 1.1") it compared 1,094 of 4,192 next states with the wrong registers: the 1,090 of release 1.0,
+and in each east edge the history's first flop and the event flop, whose next states read ``s_valid``,
+``s_first``, ``o_valid`` and the mark feed at stage ``LAST-1`` of those arrays::
+
+    OPEN  rtl          5 of 6 items passed, 701 s
+            fail registers: 1094 of 4192 registers' next states differ from the RTL:
+            gen_east[0].u_east_edge.gen_stage[10].s_count_stage[0], ...
+
+``cluster_eco1:rtl`` stands in ``signoff/pending`` as a ``tool:`` row too. ``make eco-equiv-final`` proves the
+ECO's final netlist equal to the patched RTL, with ``scan_en`` held at 0 and the synthesis stages of the
+patched copy as hints, and ``make eco-equiv-final-selftest`` shows the same proof failing on the final netlist
+of release 1.0, which has no counters.

@@ -73,3 +73,44 @@ Runs
 
 The picture (``scripts/eco_picture.py``) shows the cells that the last ECO added (red) and removed (blue)
 over the cells of 1.0.
+
+Result
+------
+
+The ECO as committed ran in the release run of commit 4259601 (record "Whole sign-off of release 1.1"), with
+the same result as run 5, byte for byte in the DEF. Release 1.0's cluster against release 1.1's, from the same
+run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS, top with the tile's views
+     - +36.4 ps
+     - +23.1 ps
+   * - Hold at FF, both modes
+     - +7.2 ps
+     - +7.3 ps
+   * - Flat setup at SS / hold at FF
+     - +28.0 / +6.5 ps
+     - +24.9 / +6.1 ps
+   * - Clock skew, flat, SS
+     - 30.4 ps
+     - 43.9 ps
+   * - Cells at the top, placed
+     - 19,513
+     - 20,058
+   * - Cell area at the top
+     - 2,812.2 um2
+     - 2,928.3 um2
+   * - Longest scan chain
+     - 216
+     - 250
+
+The worst setup path of 1.1 is the control core's ``gate_open`` flop into tile (0, 3): its net gained an
+input of the rebuilt read multiplexer, so the netlist update took its wires off and it was routed again. It
+meets the +20 ps margin with 3.1 ps to spare at the top and 4.9 ps flat, and no further repair was tried on a
+net of 1.0.

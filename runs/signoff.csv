@@ -16,6 +16,23 @@ cluster,setup_slack_ns,0.036394
 cluster,synth_cells,12796
 cluster,timed_endpoints,21288
 cluster,wire_length_um,158274
+cluster_eco1,bench_fold_cycles,64
+cluster_eco1,bench_keys_per_block,7
+cluster_eco1,bench_macs_per_cycle,112
+cluster_eco1,cell_area_um2,2928.35
+cluster_eco1,core_area_um2,68137
+cluster_eco1,die_area_um2,69374.7
+cluster_eco1,excepted_endpoints,1978
+cluster_eco1,exceptions,15
+cluster_eco1,hold_slack_ns,0.00725
+cluster_eco1,mac_rate_margin,0
+cluster_eco1,max_delays_ns,12.8888
+cluster_eco1,period_ns,0.8888
+cluster_eco1,power_mw,122.955
+cluster_eco1,setup_slack_ns,0.023072
+cluster_eco1,synth_cells,13395
+cluster_eco1,timed_endpoints,22160
+cluster_eco1,wire_length_um,170768
 tile,bench_fold_cycles,64
 tile,bench_keys_per_block,7
 tile,bench_macs_per_cycle,112
