@@ -124,4 +124,7 @@ Still open
 * Three mutants survive the bench of 1.0, each explained in the testbench
   notes; on the patched copy the draw leaves one, cluster 105.
 * CI lays out neither release's top to routing, so it runs the bench,
-  mutants and coverage of 1.1 and its fault on the RTL of 1.0, not the ECO.
+  mutants and coverage of 1.1, not the ECO. The fault run of 1.1's bench on
+  the RTL of 1.0 is part of the whole sign-off in ``make signoff``. CI passed
+  in 11 min 42 s on a clean clone (run record "Whole sign-off of release
+  1.1").

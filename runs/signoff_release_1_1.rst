@@ -101,3 +101,11 @@ The deck did not see the windows that neither draw took. Power and IR ran at TT 
 estimate of the specification was not made again for 1.1. Commits after 4259601 up to the tagged release
 change no input of the layouts or of sign-off: they add documents, run records, figures and the recorded
 figures, the printed lines of the ECO stage, and CI's grouping of its steps.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty ``HOME``, as CI runs it: at 4259601, with the bench runs and the
+layout steps in two groups, it passed in 28 min 43 s beside the release run; at 0136723, with the bench of
+each release and the layout steps in three groups, it passed in 11 min 42 s. The commits after 0136723 change
+documents and records only.
