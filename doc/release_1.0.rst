@@ -2,8 +2,9 @@
 Furlong-ATTN release 1.0
 ==========================
 
-Release 1.0 is the cluster at the commit tagged ``v1.0``. Its figures, in the
-README, come from one ``make signoff`` from a clean checkout of commit
+Release 1.0 is the cluster at commit 4cf51e6, tagged ``v1.0``. Its figures,
+in the README at that commit and in ``runs/signoff.csv`` under ``tile`` and
+``cluster``, come from one ``make signoff`` from a clean checkout of commit
 3b364e5, on a build folder that started empty: both levels laid out from RTL,
 the whole sign-off of each and the project's own checks (run record "Whole
 sign-off from a clean checkout"). The commits after 3b364e5 up to the tag
@@ -38,8 +39,10 @@ Also open, and written down in the README:
 Hand-off views
 ==============
 
-``make views`` gathers these in ``build/handoff`` with a ``MANIFEST.rst``
-that lists each file, what made it and what read it back:
+``make views`` at the tagged commit gathers these in ``build/handoff`` with a
+``MANIFEST.rst`` that lists each file, what made it and what read it back.
+From release 1.1 on, ``make views-1.0`` gathers them in
+``build/handoff_1.0``:
 
 * ``attn_cluster.gds``, the cluster with the tiles' layout merged in
 * ``attn_cluster.lef`` (signal pins, M9 supply pins, obstructions) and
