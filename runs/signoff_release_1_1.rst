@@ -79,7 +79,9 @@ compared the abstracts::
     CHECK abstract_pins PASS 1738 pins and 1831 shapes equal, size 381.096 x 182.04
     SELFTEST PASS abstract_pins failed on a moved pin
 
-The other read-back checks of 1.0 passed as well.
+The other read-back checks of 1.0 passed as well. ``make views-1.0`` ran afterwards in the working build,
+on release 1.0's routed layouts of the same commits and its last sign-off run, and gathered and read back
+release 1.0's folder with the same checks (``MANIFEST 30 files listed, 0 problems``).
 
 DRC, second draw
 ----------------
