@@ -17,6 +17,9 @@ ECO, signed off its result as ``cluster_eco1`` and ran the project's own
 checks on both releases. The commits after 4259601 up to the tag change no input of the layouts or
 of sign-off: they add documents, run records, figures and the recorded
 figures, the printed lines of the ECO stage, and the grouping of CI's steps.
+``make signoff`` and ``make views`` were run again from a clean checkout of
+the tagged commit and gave the same figures (run record "Whole sign-off of
+release 1.1", section Again from the tag).
 
 Status
 ======

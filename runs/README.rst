@@ -338,3 +338,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,779 / 2,812 / 2,928
      - signoff_release_1_1.rst, eco1.rst
+   * - make signoff and make views, release 1.1 again
+     - 0c3278e (v1.1)
+     - tile, cluster, cluster_eco1
+     - the same verdicts and figures as at 4259601
+     - +31.0 / +36.4 / +23.1
+     - 0
+     - +6.6 / +7.2 / +7.3
+     - 0
+     - 0 beyond stock
+     - 3,779 / 2,812 / 2,928
+     - signoff_release_1_1.rst

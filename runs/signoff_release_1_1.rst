@@ -104,6 +104,15 @@ estimate of the specification was not made again for 1.1. Commits after 4259601 
 change no input of the layouts or of sign-off: they add documents, run records, figures and the recorded
 figures, the printed lines of the ECO stage, and CI's grouping of its steps.
 
+Again from the tag
+------------------
+
+The same two commands ran again in a fresh clone of the tagged commit 0c3278e (``v1.1``), with a build folder
+that started empty and the machine otherwise idle. Both exited 0, in 83 minutes together. Every figure of the
+three sign-off runs equalled that of the run above, except the simulation time of the ``rtl`` check;
+``--record`` left ``runs/signoff.csv`` unchanged; the ECO's DEF was the same byte for byte; and every own
+check, read-back line and the pin comparison printed the same result.
+
 CI
 --
 

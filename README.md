@@ -25,7 +25,8 @@ Every figure below comes from one `make signoff SIGNOFF_RECORD=--record` from a 
 4259601, on a build folder that started empty, and `make views` after it: the tile's whole `signoff run`
 ("tile run"), that of release 1.1's cluster ("1.1 run"), and the own checks that follow them on release 1.1
 ("own checks", with the script named). The same call signed off release 1.0's cluster again with the figures
-of [doc/release_1.0.rst](doc/release_1.0.rst). The run is recorded in
+of [doc/release_1.0.rst](doc/release_1.0.rst). The same two commands from a clean checkout of the release
+commit 0c3278e (tag `v1.1`) gave every figure again. Both runs are recorded in
 [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst) and the recorded figures are in
 [runs/signoff.csv](runs/signoff.csv). The channel width comes from CI's floorplan check, on the placed cluster
 of release 1.0, whose outline the ECO keeps.
