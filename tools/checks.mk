@@ -39,9 +39,10 @@ SENSOR_LEF = $(PROJECT_DIR)/views/thermal_sensor.lef
 SENSOR_MODEL = $(PROJECT_DIR)/tb/thermal_sensor_model.sv
 
 .PHONY: checks check-fourstate check-fourstate-rtl check-fourstate-gates check-slvt check-slvt-tile \
-  check-slvt-cluster check-scan check-scan-tile check-scan-cluster check-flat-timing check-skew check-selftest
+  check-slvt-cluster check-scan check-scan-tile check-scan-cluster check-flat-timing check-skew check-hold-budget \
+  check-selftest
 
-checks: check-fourstate check-slvt check-scan check-flat-timing check-skew cluster-equiv-final
+checks: check-fourstate check-slvt check-scan check-flat-timing check-skew check-hold-budget cluster-equiv-final
 
 # Four-state reset
 # The RTL hides some unknowns behind if statements, so the final netlists run the same bench too.
@@ -107,6 +108,20 @@ check-skew:
 	for corner in SS FF; do \
 	  export $(FLAT_SETTINGS) FLAT_SDC=$(PROJECT_DIR)/constraints/cluster_func.sdc; \
 	  $(call timer_check,$(PROJECT_DIR)/scripts/check_skew.tcl,$(CHECK_BUILD)/clock_skew_$$corner.log,clock_skew); \
+	  [ $$status = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+# Lane input hold budget
+# Flat, no tile lane input may change earlier than the tile's minimum input delay allows, counted from its
+# tile's mean clock arrival: HOLD_BUDGET_PS before it (40 in release 1.0), or after it when negative.
+HOLD_BUDGET_PS ?= 40
+
+check-hold-budget:
+	@failed=0; \
+	for corner in FF SS; do \
+	  export $(FLAT_SETTINGS) FLAT_SDC=$(PROJECT_DIR)/constraints/cluster_func.sdc HOLD_BUDGET_PS=$(HOLD_BUDGET_PS); \
+	  $(call timer_check,$(PROJECT_DIR)/scripts/hold_budget.tcl,$(CHECK_BUILD)/hold_budget_$$corner.log,hold_budget); \
 	  [ $$status = 0 ] || failed=1; \
 	done; \
 	exit $$failed
@@ -198,5 +213,9 @@ check-selftest: $(SELFTEST_FIXTURES)
 	$(call selftest_case,clock_skew,clean,pass,$(SELFTEST_MINI) $(CHECK_TIMER) $(PROJECT_DIR)/scripts/check_skew.tcl)
 	$(call selftest_case,clock_skew,delayed_block,fail,$(SELFTEST_SKEWED) \
 	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/check_skew.tcl)
+	$(call selftest_case,hold_budget,clean,pass,$(SELFTEST_MINI) HOLD_BUDGET_PS=40 \
+	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/hold_budget.tcl)
+	$(call selftest_case,hold_budget,delayed_block,fail,$(SELFTEST_SKEWED) HOLD_BUDGET_PS=40 \
+	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/hold_budget.tcl)
 	@if [ -f $(SELFTEST)/wrong ]; then echo "SELFTEST FAIL $$(wc -l < $(SELFTEST)/wrong) cases wrong"; exit 1; fi
 	@echo "SELFTEST PASS"

@@ -24,7 +24,7 @@ tile-placed-check-selftest: tile-place
 
 # Equivalence of the placed netlist with the RTL
 # Scan flops are compared in functional mode, with scan_en low and the chains' outputs removed on both sides.
-TILE_EQUIV_PLACED = $(realpath $(BUILD_DIR))/tile/equiv_placed
+TILE_EQUIV_PLACED = $(realpath $(TILE_BUILD))/equiv_placed
 
 .PHONY: tile-equiv-placed
 tile-equiv-placed: tile-place
@@ -52,3 +52,13 @@ tile-equiv-placed: tile-place
 	  "budget_wall_s: 3600" \
 	  "report_json: report.json" > $(TILE_EQUIV_PLACED)/job.yaml
 	cd $(TILE_EQUIV_PLACED) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+
+# Scan shift on the placed netlist, whose chains are stitched from global placement on
+.PHONY: tile-scan-placed
+tile-scan-placed: tile-place
+	mkdir -p $(TILE_BUILD)/scan_placed
+	STAGE_DB=$(TILE_RESULTS)/3_place.odb STAGE_NETLIST=$(TILE_BUILD)/scan_placed/placed.v STAGE_KEEP_SCAN=1 \
+	  laypnr -exit $(PROJECT_DIR)/flow/tile/export_netlist.tcl > $(TILE_BUILD)/scan_placed/export.log 2>&1
+	CHECK_BUILD=$(TILE_BUILD)/scan_placed SCAN_NAME=tile SCAN_TOP=attn_tile SCAN_DESIGN="$(TILE_BUILD)/scan_placed/placed.v" \
+	  SCAN_LEFS=$(PROJECT_DIR)/views/thermal_sensor.lef SCAN_MODELS=$(PROJECT_DIR)/tb/thermal_sensor_model.sv \
+	  $(PROJECT_DIR)/scripts/scan_shift.sh

@@ -5,7 +5,15 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
-TILE_BUILD = $(BUILD_DIR)/tile
+# A variant of the tile builds in a folder of its own, with its own settings and an SDC added to the shared one.
+TILE_BUILD ?= $(BUILD_DIR)/tile
+TILE_CONFIG ?= $(PROJECT_DIR)/flow/tile/config.mk
+TILE_SDC_EXTRA ?=
+TILE_VIEW_SDC ?= $(PROJECT_DIR)/constraints/tile_views.sdc
+TILE_FLOW_SETTINGS ?=
+TILE_EXTRA_HOOKS_FLOORPLAN ?=
+TILE_EXTRA_HOOKS_CTS ?=
+TILE_EXTRA_HOOKS_ROUTE ?=
 TILE_SYNTH = $(TILE_BUILD)/synth
 TILE_NETLIST = $(TILE_SYNTH)/attn_tile.v
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/tile/base
@@ -30,24 +38,26 @@ tile-synth: $(TILE_NETLIST)
 # Layout
 # The stock flow runs on the router's own executable and starts from the synthesized netlist, which is put in
 # place of its synthesis results. The -o options keep make from rebuilding those.
-TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/tile/config.mk \
+TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \
-  -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+  $(TILE_FLOW_SETTINGS) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 # A new netlist or SDC removes every later stage, because make reads the flow's own results as up to date.
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC)
+# The flow reads one SDC file, so a variant's added SDC is appended to the shared one.
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC) $(TILE_SDC_EXTRA)
 	mkdir -p $(TILE_RESULTS)
-	if cmp -s $(TILE_NETLIST) $@ && cmp -s $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc; then \
+	cat $(TILE_SDC) $(TILE_SDC_EXTRA) > $(TILE_BUILD)/flow.sdc
+	if cmp -s $(TILE_NETLIST) $@ && cmp -s $(TILE_BUILD)/flow.sdc $(TILE_RESULTS)/1_2_yosys.sdc; then \
 	  touch $@; \
 	else \
 	  rm -f $(TILE_RESULTS)/1_synth.* $(TILE_RESULTS)/[2-9]_*; \
 	  cp $(TILE_NETLIST) $@; \
-	  cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc; \
+	  cp $(TILE_BUILD)/flow.sdc $(TILE_RESULTS)/1_2_yosys.sdc; \
 	fi
 
 # A changed floorplan or grid hook, or a new sensor abstract, removes every stage from the floorplan on.
 TILE_HOOKS_FLOORPLAN = $(addprefix $(PROJECT_DIR)/flow/tile/,floorplan.tcl scan_swap.tcl pdn.tcl supply_pins.tcl \
-  sensor_pair.tcl) $(PROJECT_DIR)/views/thermal_sensor.lef
+  sensor_pair.tcl scan_stitch.tcl) $(PROJECT_DIR)/views/thermal_sensor.lef $(TILE_CONFIG) $(TILE_EXTRA_HOOKS_FLOORPLAN)
 
 $(TILE_BUILD)/hooks_floorplan.stamp: $(TILE_HOOKS_FLOORPLAN)
 	mkdir -p $(TILE_RESULTS)
@@ -79,8 +89,9 @@ tile-report:
 # A changed hook of a stage removes that stage and the ones after it, because make reads the flow's own
 # results as up to date. Each stage's database stays in the results, and the tree and the routes are also
 # written as DEF.
-TILE_HOOKS_CTS = $(addprefix $(PROJECT_DIR)/flow/tile/,clock_tree.tcl post_cts.tcl)
-TILE_HOOKS_ROUTE = $(addprefix $(PROJECT_DIR)/flow/tile/,global_route.tcl timing_figures.tcl sensor_wires.tcl)
+TILE_HOOKS_CTS = $(addprefix $(PROJECT_DIR)/flow/tile/,clock_tree.tcl post_cts.tcl) $(TILE_EXTRA_HOOKS_CTS)
+TILE_HOOKS_ROUTE = $(addprefix $(PROJECT_DIR)/flow/tile/,global_route.tcl timing_figures.tcl sensor_wires.tcl) \
+  $(TILE_EXTRA_HOOKS_ROUTE)
 TILE_HOOKS_FINAL = $(PROJECT_DIR)/flow/tile/final_report.tcl
 
 $(TILE_BUILD)/hooks_cts.stamp: $(TILE_HOOKS_CTS)
@@ -134,7 +145,7 @@ TILE_VIEW_CORNERS = slow typical fast
 TILE_VIEW_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_BUILD)/attn_tile_$(corner).lib)
 
 $(TILE_BUILD)/attn_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
-  $(PROJECT_DIR)/constraints/tile_views.sdc $(TILE_SDC) $(PROJECT_DIR)/flow/tile/views.tcl
+  $(TILE_VIEW_SDC) $(TILE_SDC) $(TILE_SDC_EXTRA) $(PROJECT_DIR)/flow/tile/views.tcl
 	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tile/views.tcl VIEW_CORNER=$* VIEW_LIB=$@ \
 	  RUN_LOG_NAME_STEM=views_$* > /dev/null
 
@@ -157,7 +168,7 @@ tile-views: tile-final tile-abstract $(TILE_VIEW_LIBS)
 # Equivalence of the synthesized netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the build folder's real path
 # with its inputs one folder below.
-TILE_EQUIV = $(realpath $(BUILD_DIR))/tile/equiv
+TILE_EQUIV = $(realpath $(TILE_BUILD))/equiv
 TILE_SS_LIBS = $(foreach flavour,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
 TILE_EQUIV_LIBS = $(TILE_SS_LIBS) $(PROJECT_DIR)/views/thermal_sensor_ss.lib
