@@ -11,6 +11,7 @@ include tools/checks.mk
 include tools/ci.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/cluster_power.mk
 
 .PHONY: test ci model-test function function-tile function-cluster function-eco early early-tile early-cluster \
   floorplan-check cluster-floorplan-check tile-placed-check signoff views
@@ -20,10 +21,10 @@ test: ci
 
 # The testbench runs of each release and the layout steps go side by side, each group in order.
 ci: model-test check-selftest
-	$(MAKE) -j 3 --output-sync=recurse ci-function ci-function-eco ci-layout
+	$(MAKE) -j 4 --output-sync=recurse ci-function ci-function-eco ci-layout ci-power
 	@echo "CI: every step passed"
 
-.PHONY: ci-function ci-function-eco ci-layout
+.PHONY: ci-function ci-function-eco ci-layout ci-power
 ci-function:
 	$(MAKE) -j 1 function-tile function-cluster
 
@@ -33,6 +34,11 @@ ci-function-eco:
 ci-layout:
 	$(MAKE) -j 1 tile-place tile-placed-check tile-placed-check-selftest floorplan-check tile-equiv-placed early \
 	  cluster-floorplan-check equiv-final-selftest
+
+# Release 1.2's tile through placement, with its early sign-off, floorplan, scan and equivalence checks
+ci-power:
+	$(MAKE) -j 1 power-tile-place power-tile-placed-check power-floorplan-check power-tile-scan-placed \
+	  power-tile-equiv-placed power-early-tile
 
 # Reference model
 model-test:
@@ -103,8 +109,13 @@ signoff:
 	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) eco-final || status=1; \
 	$(SIGNOFF) run signoff/cluster_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) power-tile-views || status=1; \
+	$(SIGNOFF) run signoff/tile_power.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) power-cluster-final || status=1; \
+	$(SIGNOFF) run signoff/cluster_power.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) -k checks-power || status=1; \
 	exit $$status
 
 # The project's own checks on release 1.1: the same scripts on the ECO's final netlist, layout and parasitics,
@@ -117,10 +128,30 @@ ECO_CHECK_SETTINGS = CHECK_BUILD=$(BUILD_DIR)/checks_eco CLUSTER_DESIGN=$(ECO_SI
 .PHONY: checks-eco
 checks-eco: eco-sources
 	status=0; \
-	$(MAKE) -k check-fourstate check-slvt-cluster check-scan-cluster check-flat-timing check-skew \
+	$(MAKE) -k check-fourstate check-slvt-cluster check-scan-cluster check-flat-timing check-skew check-hold-budget \
 	  $(ECO_CHECK_SETTINGS) || status=1; \
 	$(MAKE) eco-equiv-final || status=1; \
 	$(MAKE) eco-equiv-final-selftest || status=1; \
+	exit $$status
+
+# The project's own checks on release 1.2: the same scripts on the new tile's and the top's final netlists,
+# layouts and parasitics, with the new lane hold budget, and the top's equivalence with the RTL of release 1.1
+POWER_SIGNOFF = $(BUILD_DIR)/signoff
+POWER_CHECK_SETTINGS = CHECK_BUILD=$(BUILD_DIR)/checks_power HOLD_BUDGET_PS=-12 \
+  TILE_DESIGN=$(POWER_SIGNOFF)/tile_power/layout/final.def TILE_NETLIST_FINAL=$(POWER_SIGNOFF)/tile_power/layout/final.v \
+  TILE_SPEF=$(POWER_SIGNOFF)/tile_power/parasitics/CORNER.spef TILE_LEF=$(POWER_TILE_BUILD)/attn_tile.lef \
+  CLUSTER_DESIGN=$(POWER_SIGNOFF)/cluster_power/layout/final.def \
+  CLUSTER_NETLIST_FINAL=$(POWER_SIGNOFF)/cluster_power/layout/final.v \
+  CLUSTER_SPEF=$(POWER_SIGNOFF)/cluster_power/parasitics/CORNER.spef \
+  FOURSTATE_SOURCES="$(ECO_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv,$(wildcard $(ECO_SOURCES)/rtl/*.sv))"
+
+.PHONY: checks-power
+checks-power: eco-sources
+	status=0; \
+	$(MAKE) -k check-fourstate check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(POWER_CHECK_SETTINGS) || status=1; \
+	$(MAKE) power-equiv-final || status=1; \
+	$(MAKE) power-equiv-final-selftest || status=1; \
 	exit $$status
 
 # Release 1.1
@@ -147,6 +178,26 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJ
 eco-picture:
 	$(PYTHON) scripts/eco_picture.py $(CLUSTER_BUILD)/final.def $(ECO_BUILD)/final.def doc/figures/cluster_eco1_cells.png \
 	  --title "Release 1.1: cells added and removed by the ECO on the routed top of release 1.0"
+
+# Release 1.2
+# The tile is laid out again for power in a folder of its own, with its own settings, hooks and lane hold
+# budget, so that the tile of release 1.0 still builds as it was. Every tile target has a twin for it, such as
+# power-tile-place or power-tile-views.
+POWER_TILE_BUILD = $(BUILD_DIR)/tile_power
+POWER_TILE = TILE_BUILD=$(POWER_TILE_BUILD) TILE_CONFIG=$(PROJECT_DIR)/flow/tile_power/config.mk \
+  TILE_SDC_EXTRA=$(PROJECT_DIR)/constraints/tile_power.sdc TILE_VIEW_SDC=$(PROJECT_DIR)/constraints/tile_power_views.sdc \
+  TILE_EXTRA_HOOKS_FLOORPLAN=$(PROJECT_DIR)/flow/tile_power/scan_stitch.tcl \
+  TILE_EXTRA_HOOKS_CTS=$(PROJECT_DIR)/flow/tile_power/post_cts.tcl
+
+power-tile-%:
+	$(MAKE) tile-$* $(POWER_TILE)
+
+.PHONY: power-floorplan-check power-early-tile
+power-floorplan-check:
+	$(MAKE) floorplan-check $(POWER_TILE)
+
+power-early-tile: power-tile-place
+	$(SIGNOFF) run signoff/tile_power.toml --early $(POWER_TILE_BUILD)/placed.def
 
 # Hand-off views for chip integration
 # The cluster's GDS, abstract, netlist, timing views and constraints, the tile's and the sensor's views, the
