@@ -196,3 +196,23 @@ tile-equiv: $(TILE_NETLIST)
 	  "budget_wall_s: 3600" \
 	  "report_json: report.json" > $(TILE_EQUIV)/job.yaml
 	cd $(TILE_EQUIV) && eqcheck --config job.yaml > eqcheck.log 2>&1
+
+# The worst setup paths at SS of the routed tile and the hold cells on each, timed on the parasitics and
+# constraints of its sign-off run. Register ends agree with sign-off's setup report; outputs are left out.
+TILE_SIGNOFF ?= $(BUILD_DIR)/signoff/tile
+
+.PHONY: tile-setup-paths
+tile-setup-paths:
+	PATHS_SDC_NS=1 PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) PATHS_DB=$(TILE_RESULTS)/6_final.odb \
+	  PATHS_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef PATHS_SDC=$(TILE_SIGNOFF)/timing/func/SS/effective.sdc \
+	  laypnr -threads $(THREADS) -exit $(PROJECT_DIR)/flow/tile/setup_paths.tcl > $(TILE_BUILD)/setup_paths.log 2>&1
+	grep '^PATH' $(TILE_BUILD)/setup_paths.log
+
+# Power of a stage at TT under the power-virus activity of the tile's sign-off run, such as TILE_STAGE=4_cts
+TILE_POWER_ACTIVITY ?= $(BUILD_DIR)/signoff/tile/activity/activity.tcl
+
+.PHONY: tile-power-estimate
+tile-power-estimate:
+	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tile/power_estimate.tcl POWER_STAGE=$(TILE_STAGE) \
+	  POWER_ACTIVITY=$(TILE_POWER_ACTIVITY) RUN_LOG_NAME_STEM=power_$(TILE_STAGE) > /dev/null
+	grep -E '^POWER' $(TILE_BUILD)/logs/asap7/tile/base/power_$(TILE_STAGE).log

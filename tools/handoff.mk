@@ -11,9 +11,10 @@ HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 HANDOFF_CLUSTER ?= $(BUILD_DIR)/cluster
-HANDOFF_TILE = $(BUILD_DIR)/tile
+HANDOFF_TILE ?= $(BUILD_DIR)/tile
 HANDOFF_SIGNOFF = $(BUILD_DIR)/signoff
 HANDOFF_CLUSTER_SIGNOFF ?= $(HANDOFF_SIGNOFF)/cluster
+HANDOFF_TILE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/tile
 HANDOFF_SOURCES ?= $(PROJECT_DIR)
 
 # Tools
@@ -43,7 +44,7 @@ endef
 # Files as they are built
 # Every copy is tried, so that one call lists every missing file. The IR maps are those of both levels before
 # and after the hot-spot fixes; earlier maps in doc/figures belong to older layouts and stay out.
-HANDOFF_FIGURES = $(addprefix $(PROJECT_DIR)/doc/figures/,$(foreach level,tile cluster,$(foreach stage,before after, \
+HANDOFF_FIGURES ?= $(addprefix $(PROJECT_DIR)/doc/figures/,$(foreach level,tile cluster,$(foreach stage,before after, \
   $(level)_ir_spots_$(stage).png)))
 HANDOFF_COPIES = $(HANDOFF_CLUSTER)/final.gds:attn_cluster.gds $(HANDOFF_CLUSTER)/attn_cluster.lef:attn_cluster.lef \
   $(HANDOFF_CLUSTER)/final.v:attn_cluster.v $(HANDOFF_TILE)/final.gds:attn_tile.gds \
@@ -51,7 +52,7 @@ HANDOFF_COPIES = $(HANDOFF_CLUSTER)/final.gds:attn_cluster.gds $(HANDOFF_CLUSTER
   $(foreach view,slow typical fast,$(HANDOFF_CLUSTER)/attn_cluster_$(view).lib:attn_cluster_$(view).lib \
     $(HANDOFF_TILE)/attn_tile_$(view).lib:attn_tile_$(view).lib) \
   $(foreach corner,SS TT FF,$(HANDOFF_CLUSTER_SIGNOFF)/parasitics/$(corner).spef:attn_cluster_$(corner).spef \
-    $(HANDOFF_SIGNOFF)/tile/parasitics/$(corner).spef:attn_tile_$(corner).spef) \
+    $(HANDOFF_TILE_SIGNOFF)/parasitics/$(corner).spef:attn_tile_$(corner).spef) \
   $(PROJECT_DIR)/views/thermal_sensor.lef:thermal_sensor.lef \
   $(foreach corner,ss tt ff,$(PROJECT_DIR)/views/thermal_sensor_$(corner).lib:thermal_sensor_$(corner).lib) \
   $(PROJECT_DIR)/tb/thermal_sensor_model.sv:thermal_sensor_model.sv \
