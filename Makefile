@@ -187,7 +187,7 @@ POWER_TILE_BUILD = $(BUILD_DIR)/tile_power
 POWER_TILE = TILE_BUILD=$(POWER_TILE_BUILD) TILE_CONFIG=$(PROJECT_DIR)/flow/tile_power/config.mk \
   TILE_SDC_EXTRA=$(PROJECT_DIR)/constraints/tile_power.sdc TILE_VIEW_SDC=$(PROJECT_DIR)/constraints/tile_power_views.sdc \
   TILE_EXTRA_HOOKS_FLOORPLAN=$(PROJECT_DIR)/flow/tile_power/scan_stitch.tcl \
-  TILE_EXTRA_HOOKS_CTS=$(PROJECT_DIR)/flow/tile_power/post_cts.tcl
+  TILE_EXTRA_HOOKS_CTS=$(PROJECT_DIR)/flow/tile_power/post_cts.tcl TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_power
 
 power-tile-%:
 	$(MAKE) tile-$* $(POWER_TILE)
@@ -207,20 +207,39 @@ power-early-tile: power-tile-place
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 
-.PHONY: views views-1.0 views-pins views-pins-selftest
+.PHONY: views views-1.0 views-1.1 views-pins views-pins-selftest handoff-tile-power
 HANDOFF_1_1 = HANDOFF_CLUSTER=$(ECO_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_eco1 \
   HANDOFF_SOURCES=$(ECO_SOURCES)
+HANDOFF_1_2 = HANDOFF_CLUSTER=$(POWER_CLUSTER_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_power \
+  HANDOFF_SOURCES=$(ECO_SOURCES) HANDOFF_TILE=$(POWER_TILE_BUILD) HANDOFF_TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_power \
+  HANDOFF_FIGURES="$(addprefix $(PROJECT_DIR)/doc/figures/,tile_power_ir_before.png tile_power_ir_after.png \
+    cluster_ir_spots_before.png cluster_ir_spots_after.png)"
 
-# Release 1.1, from the ECO's database, whose abstract pins must equal those of 1.0
-views: tile-views cluster-views eco-views
+# Release 1.2, from the top of 1.1 and the new tile, whose abstract pins must equal those of 1.0 at both levels.
+# The tile's typical view also carries its power at the power virus.
+views: power-tile-views power-cluster-views eco-sources
 	rm -rf $(HANDOFF_WORK)
 	status=0; \
-	$(MAKE) handoff-files $(HANDOFF_1_1) || status=1; \
-	$(MAKE) handoff-sdc $(HANDOFF_1_1) || status=1; \
-	$(MAKE) handoff-activity $(HANDOFF_1_1) || status=1; \
-	$(MAKE) views-check $(HANDOFF_1_1) || status=1; \
+	$(MAKE) handoff-files $(HANDOFF_1_2) || status=1; \
+	$(MAKE) handoff-tile-power || status=1; \
+	$(MAKE) handoff-sdc $(HANDOFF_1_2) || status=1; \
+	$(MAKE) handoff-activity $(HANDOFF_1_2) || status=1; \
+	$(MAKE) views-check $(HANDOFF_1_2) || status=1; \
 	$(MAKE) views-pins || status=1; \
 	$(MAKE) views-pins-selftest || status=1; \
+	exit $$status
+
+handoff-tile-power:
+	$(PYTHON) scripts/liberty_power.py $(HANDOFF)/attn_tile_typical.lib $(BUILD_DIR)/signoff/tile_power/report.json \
+	  $(HANDOFF)/attn_tile_typical.lib.power
+	mv $(HANDOFF)/attn_tile_typical.lib.power $(HANDOFF)/attn_tile_typical.lib
+
+# Release 1.1, in a folder of its own
+views-1.1: tile-views cluster-views eco-views
+	status=0; \
+	for step in handoff-files handoff-sdc handoff-activity views-check; do \
+	  $(MAKE) $$step $(HANDOFF_1_1) HANDOFF=$(BUILD_DIR)/handoff_1.1 HANDOFF_WORK=$(BUILD_DIR)/handoff_1.1_work || status=1; \
+	done; \
 	exit $$status
 
 # Release 1.0, in a folder of its own
@@ -231,14 +250,23 @@ views-1.0: tile-views cluster-views
 	done; \
 	exit $$status
 
+# The abstracts of release 1.2 against those of release 1.0, the top's and the tile's
 views-pins:
-	$(PYTHON) scripts/compare_pins.py $(CLUSTER_BUILD)/attn_cluster.lef $(ECO_BUILD)/attn_cluster.lef
+	status=0; \
+	$(PYTHON) scripts/compare_pins.py $(CLUSTER_BUILD)/attn_cluster.lef $(POWER_CLUSTER_BUILD)/attn_cluster.lef || status=1; \
+	$(PYTHON) scripts/compare_pins.py $(TILE_BUILD)/attn_tile.lef $(POWER_TILE_BUILD)/attn_tile.lef || status=1; \
+	exit $$status
 
-# The comparison must fail on an abstract with one pin shape moved by a track.
+# The comparison must fail on an abstract with one pin shape moved by a track, at either level.
 views-pins-selftest:
 	mkdir -p $(BUILD_DIR)/checks
-	awk '!done && /^ *RECT/ { $$2 = $$2 + 0.036; done = 1 } { print }' $(ECO_BUILD)/attn_cluster.lef \
-	  > $(BUILD_DIR)/checks/attn_cluster_moved_pin.lef
-	if $(PYTHON) scripts/compare_pins.py $(CLUSTER_BUILD)/attn_cluster.lef $(BUILD_DIR)/checks/attn_cluster_moved_pin.lef; \
-	then echo "SELFTEST FAIL abstract_pins passed a moved pin"; exit 1; \
-	else echo "SELFTEST PASS abstract_pins failed on a moved pin"; fi
+	status=0; \
+	for pair in $(CLUSTER_BUILD)/attn_cluster.lef:$(POWER_CLUSTER_BUILD)/attn_cluster.lef \
+	  $(TILE_BUILD)/attn_tile.lef:$(POWER_TILE_BUILD)/attn_tile.lef; do \
+	  moved=$(BUILD_DIR)/checks/moved_pin_$$(basename $${pair##*:}); \
+	  awk '!done && /^ *RECT/ { $$2 = $$2 + 0.036; done = 1 } { print }' $${pair##*:} > $$moved; \
+	  if $(PYTHON) scripts/compare_pins.py $${pair%%:*} $$moved; \
+	  then echo "SELFTEST FAIL abstract_pins passed a moved pin in $$(basename $$moved)"; status=1; \
+	  else echo "SELFTEST PASS abstract_pins failed on a moved pin in $$(basename $$moved)"; fi; \
+	done; \
+	exit $$status

@@ -22,6 +22,7 @@ name = "attn_tile"
 lef = "build/tile_power/attn_tile.lef"
 gds = "build/tile_power/final.gds"
 lib = { slow = "build/tile_power/attn_tile_slow.lib", typical = "build/tile_power/attn_tile_typical.lib", fast = "build/tile_power/attn_tile_fast.lib" }
+report = "build/signoff/tile_power/report.json"
 
 [[macro]]
 name = "thermal_sensor"

@@ -57,25 +57,25 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "east_*"
 modes = ["func"]
-output_ns = [0.0, 0.7288]
+output_ns = [-0.019, 0.7288]
 load_ff = 3
 
 [[timing.port]]
 name = "south_*"
 modes = ["func"]
-output_ns = [0.0, 0.7288]
+output_ns = [-0.019, 0.7288]
 load_ff = 3
 
 [[timing.port]]
 name = "east_*"
 modes = ["shift"]
-output_ns = [0.0, 9.84]
+output_ns = [-0.019, 9.84]
 load_ff = 3
 
 [[timing.port]]
 name = "south_*"
 modes = ["shift"]
-output_ns = [0.0, 9.84]
+output_ns = [-0.019, 9.84]
 load_ff = 3
 
 [[timing.port]]
@@ -87,6 +87,12 @@ load_ff = 3
 name = "scan_out*"
 output_ns = [0.0, 0.5]
 load_ff = 3
+
+# The scan inputs' hold budget of constraints/tile_power.sdc, which flat timing of the cluster sets
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.025, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "*"

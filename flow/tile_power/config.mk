@@ -20,9 +20,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_AS
 endif
 
 # Clock tree
-# Leaf clusters of up to 40 registers in place of the tree builder's own size give 140 buffers in place of 175
-# and take a tenth off the tree's power, for about 5 ps more insertion delay at SS.
-export CTS_ARGS = -max_skew 20 -sink_clustering_size 40 -buf_list {$(TILE_CLOCK_BUFFERS)}
+# Leaf clusters of up to 40 registers, and buffers no larger than BUFx8, which the tree builder otherwise
+# takes up to BUFx24 for upper levels and leaves. At the clock tree stage this took the tree from 2.43 to
+# 2.11 mW at the virus, with 6.4 ps more insertion delay at SS than release 1.0 and 2.7 ps less at FF, on
+# placement estimates.
+export TILE_POWER_CLOCK_BUFFERS = $(foreach drive,4 6f 8,BUFx$(drive)_ASAP7_75t_SL)
+export CTS_ARGS = -max_skew 20 -sink_clustering_size 40 -buf_list {$(TILE_POWER_CLOCK_BUFFERS)}
 
 # Repair after the tree
 export TILE_PORT_FLOP_VT ?= SL

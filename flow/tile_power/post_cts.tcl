@@ -18,6 +18,13 @@ foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [get_p
   }
 }
 
+# Leaf clock buffers
+# In the first layout of this release two leaf buffers side by side set the worst drop of both rails
+# (0.47% of VSS at a 0.5% share). Each leaf buffer keeps 20 sites clear on either side, so that no two share
+# a stretch of rail between straps and their neighbours' current goes elsewhere.
+set_placement_padding -instances [get_cells clkbuf_leaf*] -left 20 -right 20
+detailed_placement
+
 # Setup and hold
 repair_timing_helper
 detailed_placement
