@@ -11,13 +11,11 @@ export TILE_VIEW_SDC = $(PROJECT_DIR)/constraints/tile_power_views.sdc
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_POWER_FLOW_DIR)/scan_stitch.tcl
 
 # Hold repair
-# The platform bars every cell of a fractional drive, the kit's delay cells among them. Hold repair takes
-# those here, because one delay cell replaces several buffers. The list is the platform's without HB*.
-TILE_HOLD_CELLS ?= 1
-ifeq ($(TILE_HOLD_CELLS),1)
-override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
-endif
+# The platform bars every cell of a fractional drive, the kit's delay cells among them. The hook after the
+# tree frees the delay cells for the hold repair there, because one delay cell replaces several buffers.
+# Placement keeps the platform's list: with the delay cells free, it took them for port buffers, whose drive
+# then could not carry the cluster's wires.
+export TILE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # Clock tree
 # Leaf clusters of up to 40 registers, and buffers no larger than BUFx8, which the tree builder otherwise

@@ -8,7 +8,8 @@ estimate_parasitics -placement
 
 # Lane output registers
 # A lane output has 133 ps at SS from the mean clock arrival for its register, the inverter behind QN and
-# the port buffer. Release 1.0 made these registers SLVT, which draw half as much again as RVT.
+# the port buffer, so these registers are SLVT as in release 1.0. LVT saved 0.08 mW at the clock tree stage
+# and lost 13 ps of setup there.
 set flavour $::env(TILE_PORT_FLOP_VT)
 foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [get_ports {east_* south_*}] \
   -group_path_count 100000 -endpoint_path_count 10 -unique_paths_to_endpoint] {
@@ -19,13 +20,23 @@ foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [get_p
 }
 
 # Leaf clock buffers
-# In the first layout of this release two leaf buffers side by side set the worst drop of both rails
+# In an earlier layout of this release two leaf buffers side by side set the worst drop of both rails
 # (0.47% of VSS at a 0.5% share). Each leaf buffer keeps 20 sites clear on either side, so that no two share
 # a stretch of rail between straps and their neighbours' current goes elsewhere.
 set_placement_padding -instances [get_cells clkbuf_leaf*] -left 20 -right 20
 detailed_placement
 
+# Scan outputs
+# A scan output's buffer drives the cluster's wire to the next chain stage, so repair keeps its cell. In the
+# an earlier layout of this release a delay cell there gave 0.53 ns of slew at the top.
+foreach port [get_ports {scan_out[*]}] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+    set_dont_touch [get_cells -of_objects $pin]
+  }
+}
+
 # Setup and hold
+unset_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
