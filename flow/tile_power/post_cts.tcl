@@ -26,10 +26,11 @@ foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [get_p
 set_placement_padding -instances [get_cells clkbuf_leaf*] -left 20 -right 20
 detailed_placement
 
-# Scan outputs
-# A scan output's buffer drives the cluster's wire to the next chain stage, so repair keeps its cell. In the
-# an earlier layout of this release a delay cell there gave 0.53 ns of slew at the top.
-foreach port [get_ports {scan_out[*]}] {
+# Control outputs
+# The buffers of the scan and status outputs drive the cluster's long wires to the next chain stage and to the
+# control strip, so repair keeps their cells. Hold repair otherwise swaps such a buffer for a delay cell, which
+# gave up to 0.53 ns of slew at the top in earlier layouts of this release.
+foreach port [get_ports {scan_out[*] status_*}] {
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
     set_dont_touch [get_cells -of_objects $pin]
   }
