@@ -192,6 +192,17 @@ POWER_TILE = TILE_BUILD=$(POWER_TILE_BUILD) TILE_CONFIG=$(PROJECT_DIR)/flow/tile
 power-tile-%:
 	$(MAKE) tile-$* $(POWER_TILE)
 
+# Figures of release 1.2: the tile's IR drop before and after, from both tiles' sign-off runs, and its layout
+.PHONY: power-figures
+power-figures:
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/tile/ir doc/figures/tile_power_ir_before.png \
+	  --title "Tile of release 1.0 at the power virus, TT"
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/tile_power/ir doc/figures/tile_power_ir_after.png \
+	  --title "Tile of release 1.2 at the power virus, TT"
+	PICTURE_DEF=$(POWER_TILE_BUILD)/final.def PICTURE_PNG=$(PROJECT_DIR)/doc/figures/tile_power_final.png \
+	  PICTURE_RESOLUTION=0.12 PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(PROJECT_DIR)/flow/tile/picture.tcl > $(POWER_TILE_BUILD)/picture.log 2>&1
+
 .PHONY: power-floorplan-check power-early-tile
 power-floorplan-check:
 	$(MAKE) floorplan-check $(POWER_TILE)

@@ -323,3 +323,114 @@ row and ahead of a marked word; a fabric reset during a MARKED0 read and the
 access after it; the decode of 0x18, 0x1C, 0x20, 0x38, 0x7FC and 0xFFC; the
 wrap of the counters; the spacing of 75 cycles, the worked examples' cycles
 and the count of 218 flops.
+
+Release 1.2
+-----------
+
+Release 1.2 lays the tile out again for power, and its lane inputs may change
+12 ps after the mean clock arrival in place of 40 ps before it (run record
+"Hold budget of the tile's lane inputs"). The budget was reviewed at FF, SS
+and TT in flat timing of the routed top of release 1.1, with the tile of
+release 1.0 and with the 1.2 tile in ``build/tile_power`` (final netlist
+``0d461224``, its final parasitics at every corner). The hold budget and flat
+timing scripts ran with the flat checks' settings and a budget of -12 ps. Every
+lane and control input of the 1.2 tile was also timed alone with
+``constraints/tile_power_func.sdc`` and ``constraints/tile_power_shift.sdc`` and
+compared with flat timing through the same pin to the same endpoint. Figures
+are at FF unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - The lane outputs keep a hold budget of 0, which does not give what the
+       neighbour's new input budget assumes. The 1.2 tile's lane outputs pass
+       their own hold check by 14.7 to 34.8 ps that nothing requires. A tile
+       that used this slack up would pass alone, while flat a neighbour's
+       lane input would change up to 3.4 ps before the mean as the tile's
+       check sees it (the need plus the driving output's slack, at
+       ``u_tile_0_3/west_s_data[27]``), 15.4 ps past the budget. The tile of
+       1.0 gives 6.8 ps before the mean the same way. The re-layout for 1.2
+       already moved the worst tile-fed lane 6.0 ps toward the budget, from
+       26.4 to 20.4 ps after the mean, which is more than the 5 ps margin.
+     - serious
+     - Lane outputs take a minimum output delay of -19 ps
+       (``constraints/tile_power.sdc``), so that a tile that passes alone
+       cannot drive a neighbour's input early. On the tile reviewed, 53 of
+       the 210 lane outputs had less hold slack than that. The tile of the
+       release was laid out with it.
+     - The tile's sign-off (hold at its lane outputs), and
+       ``check-hold-budget`` in ``checks-power`` on every tile layout
+   * - 29
+     - The top of release 1.2 is the routed top of 1.1, so the clocks of its
+       north and west edge registers don't follow the tile. The lanes that
+       they drive come nearer the budget by as much as the tile's registers
+       arrive later behind its clock pin, and the tile's own checks don't
+       bound that. The worst is ``u_tile_0_1/north_k_data[45]``, driven by a
+       north edge register on column 2's tap, at 18.7 ps after the mean as
+       the tile's check sees it. A tile whose register mean came about
+       6.7 ps later would fail flat and pass alone. The 1.2 tile's mean is
+       1.6 ps earlier than that of 1.0 at FF and 2.2 ps later at SS.
+     - minor
+     - None for release 1.2, whose tile passes. Every later tile layout is
+       checked flat in this top before its release.
+     - ``check-hold-budget`` in ``checks-power``
+   * - 30
+     - The tiles' scan inputs keep a hold budget of 0, which is optimistic
+       where the cluster's ``scan_in`` pins drive the west column's tiles with
+       no register between. Flat, the whole top clock path of the capturing
+       tile is late, with no credit against a pin, so flat hold slack at these
+       inputs is up to 13.8 ps (FF), 15.5 ps (TT) and 19.5 ps (SS) below the
+       tile's own. With the 1.2 tile, flat hold at
+       ``u_tile_0_0/g_k_stage[1].first_reg`` from ``scan_in[12]`` is 1.55 ps
+       in both modes, the least in the cluster, down from 6.1 ps with the 1.0
+       tile. Only the repair's 10 ps margin in the tile keeps it positive.
+     - serious
+     - The tiles' ``scan_in`` take ``-min -25`` (``constraints/tile_power.sdc``),
+       so that the tile's own repair covers them. With the tile of the
+       release, flat hold across the tiles' pins is +18.4 ps at FF in both
+       modes. The hold budget check looks at lane inputs only.
+     - ``check-flat-timing`` in ``checks-power`` (both modes at FF and SS)
+   * - 31
+     - The constraints' comment and the run record give the budget as a time
+       of change after the mean, but ``-min`` counts from the reference
+       register's early arrival. On the 1.2 tile that is 6.5 ps before the
+       mean (11.4 ps at SS), so the tile's check lets lane inputs change from
+       5.5 ps after the mean. The 17.7 ps of the record is the need as that
+       check sees it. Flat, 12 lane inputs change less than 12 ps after their
+       tile's mean with the 1.2 tile (the earliest at 9.2 ps, at
+       ``u_tile_0_3/west_q_data[4]``) and pass. The record also says that the
+       tile's check adds the BUFx2 driving cell's delay after the input delay,
+       where it adds only the part that the port's load causes (0.8 ps at
+       ``north_k_data[55]`` of the 1.0 tile, 12.1 ps at ``north_v_data[14]``
+       with 7 fF of port wire in the tile's sign-off report of release 1.1).
+     - minor
+     - The comment in ``constraints/tile_power.sdc`` now says that the budget
+       counts from the reference register's early arrival, and the run
+       record says so in a note.
+     - None needed
+
+For release 1.2 these cases held. Per endpoint, flat hold with the 1.2 tile is
+at least 7.8 ps (FF), 19.5 ps (TT) and 30.0 ps (SS) above the tile's own slack
+with ``-min 12`` at all 1,680 lane inputs, the least at
+``u_tile_0_1/north_k_data[45]``. The hold budget check gives -18.7 ps at FF,
+-41.4 ps at SS and -27.7 ps at TT with the 1.2 tile (-17.7, -49.3 and -34.6 ps
+with the 1.0 tile). The derivation's formula matches the tile's check, whose
+input paths get no credit for a shared clock path while flat timing gives back
+11.8 ps above ``clock_root``, both with the same derates. The tile timed alone
+and the budget script pick the same reference register on the 1.2 tile at FF.
+Fall is the binding edge in both views, and rise gives 8.0 ps at the worst pin.
+The shift mode gives the same figures as the functional one, ``scan_en`` and
+``test_mode`` are constant in both, and flat hold at ``rst_n`` and
+``cfg_gate_open`` is at least 67 ps above the tile's own. Lanes from the west
+edge registers need no more than -32.0 ps. The part of a lane input's need that
+the terms don't explain lies between -0.9 and +0.8 ps, so lane inputs lose
+none of the 4 to 6 ps that paths inside a block lose flat. Flat timing with the
+1.2 tile passes in both modes at FF and SS and in the functional mode at TT,
+with 1.5 ps of hold at FF (row 30) and 19.8 ps at SS.

@@ -138,6 +138,12 @@ together, so it lies 8.4 ps above the flat figure. The old estimate also counted
 which the tile's check already applies through the reference's early arrival and the late capture clock.
 Counted again it would give -4.9 ps.
 
+"Before the mean" in the figures below is short for "before the reference register's early clock
+arrival". The budget counts from that point, which lies 6.5 ps before the registers' mean arrival at FF on
+the tile of release 1.2 (11.4 ps at SS), so a budget of 12 ps lets inputs change from 5.5 ps after the mean.
+The tile's check also adds only the part of its ``BUFx2`` driving cell's delay that the port's load causes,
+not the whole cell delay (design review, row 31).
+
 Lane inputs from the top's edge registers
 -----------------------------------------
 
@@ -195,11 +201,19 @@ A budget of 0 passes here, because the need of every lane input is negative. On 
 the script passes with a budget of 40 ps on the clean top (-54.1 ps) and fails on the top with a delayed block
 clock (113.9 ps).
 
+With the tile of release 1.2
+----------------------------
+
+The tile of the release was laid out with this budget, with -19 ps on its lane outputs and -25 ps on its scan
+inputs (design review, rows 28 and 30; run record "Tile layouts of release 1.2"). Flat with it in the routed
+top of release 1.1 (``make checks-power``), the worst lane input needs -22.5 ps at FF, at
+``u_tile_0_1/north_k_data[45]``, and the budget of -12 ps passes with 10.5 ps to spare::
+
+    CHECK hold_budget_ff PASS -22.5 ps before the mean at u_tile_0_1/north_k_data[45] over 1680 lane inputs at FF (budget -12 ps)
+
 Not measured
 ------------
 
-The tile was not laid out again with the new budget, so the buffers and power that it saves are not known, and
-the terms that the tile's own layout sets (its output registers and buffers, its port register spread) must be
-measured again on the new tile. The release 1.0 top, TT and SI were not timed. The three SPEFs of each level
+The release 1.0 top, TT and SI were not timed. The three SPEFs of each level
 are the same extraction, so FF uses the kit's one set of wire parasitics. Lanes between clusters were not
 looked at, because the top's edge registers lie between them and the tiles.

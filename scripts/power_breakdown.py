@@ -287,7 +287,8 @@ def is_register(cell):
 
 
 def is_buffer(cell):
-    return cell.startswith(("BUF", "INV"))
+    # The kit's delay cells (HB*) are buffers too.
+    return cell.startswith(("BUF", "INV", "HB"))
 
 
 def unit_of(name):

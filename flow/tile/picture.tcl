@@ -7,4 +7,8 @@ foreach flavour {R L SL} {
 }
 read_lef $::env(PROJECT_DIR)/views/thermal_sensor.lef
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.05 $::env(PICTURE_PNG)
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+} else {
+  save_image -resolution 0.05 $::env(PICTURE_PNG)
+}
