@@ -259,6 +259,22 @@ Observations
 * The 170 ``remap*`` cells are not in the synthesized netlist, so they were added during layout. 152 of
   them are logic gates rather than buffers, and 116 are SLVT.
 
+Fixes chosen from these tables
+------------------------------
+
+* Clock gating, register enables and resets: none. The virus forces every gate open, so no register is
+  clocked in fewer than 99% of the cycles, and the quiet registers' 2.3 mW is their clock pins' alone.
+  No RTL change was made.
+* Hold buffers (0.66 mW, three quarters on input-lane paths): the lanes' input hold budget measured flat
+  (record "Hold budget of the tile's lane inputs"), and the kit's delay cells for hold repair, so that one cell
+  replaces several buffers.
+* Clock tree (2.56 mW, all SLVT, 140 leaf buffers drawing 2.06 mW): larger leaf clusters and smaller buffers.
+* Registers' Vt: the SLVT lane output registers stay, since LVT cost 13 ps of setup for 0.08 mW.
+* Idle tie cells: removed after scan stitching.
+
+Each was judged at the clock-tree stage and then laid out (record "Tile layouts of release 1.2"), which took
+the tile to 12.13 mW.
+
 Checks of the script
 --------------------
 
