@@ -18,3 +18,6 @@ Furlong-ATTN is an eight-tile online-softmax attention cluster in ASAP7 at
   status and the hand-off views.
 * `Release 1.1 <release_1.1.rst>`_ names the commit of the release run, what
   changed from 1.0 as an ECO, its status and the hand-off views.
+* `Release 1.2 <release_1.2.rst>`_ names the commit of the release run, the
+  tile laid out again for power under the top of 1.1, its status and the
+  hand-off views.

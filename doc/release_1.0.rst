@@ -2,17 +2,17 @@
 Furlong-ATTN release 1.0
 ==========================
 
-Release 1.0 is the cluster at commit 4cf51e6, tagged ``v1.0``. Its figures,
+Release 1.0 is the cluster at commit 4cf51e6. Its figures,
 in the README at that commit and in ``runs/signoff.csv`` under ``tile`` and
 ``cluster``, come from one ``make signoff`` from a clean checkout of commit
 3b364e5, on a build folder that started empty: both levels laid out from RTL,
 the whole sign-off of each and the project's own checks (run record "Whole
-sign-off from a clean checkout"). The commits after 3b364e5 up to the tag
+sign-off from a clean checkout"). The commits after 3b364e5 up to 4cf51e6
 change no input of the layouts or of sign-off. They add documents, run
 records, figures and the recorded figures, a width setting for the cluster
 picture, and the hand-off's read-back of parasitics, which now judges each
 driver left without them. ``make signoff`` and ``make views`` were run again
-from a clean checkout of the tagged commit, and the run record gives their
+from a clean checkout of 4cf51e6, and the run record gives their
 result.
 
 Status
@@ -39,7 +39,7 @@ Also open, and written down in the README:
 Hand-off views
 ==============
 
-``make views`` at the tagged commit gathers these in ``build/handoff`` with a
+``make views`` at commit 4cf51e6 gathers these in ``build/handoff`` with a
 ``MANIFEST.rst`` that lists each file, what made it and what read it back.
 From release 1.1 on, ``make views-1.0`` gathers them in
 ``build/handoff_1.0``:

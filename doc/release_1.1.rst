@@ -8,18 +8,18 @@ an ECO on the routed cluster of release 1.0. The tile, the ports and pins, the
 outline, the latencies, the budgets, the clocks, the modes and every other
 register are those of 1.0.
 
-Release 1.1 is the commit tagged ``v1.1``. Its figures, in the
+Release 1.1 is commit 0c3278e. Its figures, in the
 README, come from one ``make signoff SIGNOFF_RECORD=--record`` from a clean
 checkout of commit 4259601, on a build folder that started empty, with ``make
 views`` after it (run record "Whole sign-off of release 1.1"). That call laid
 out the tile and the cluster of 1.0 from RTL, signed both off, applied the
 ECO, signed off its result as ``cluster_eco1`` and ran the project's own
-checks on both releases. The commits after 4259601 up to the tag change no input of the layouts or
+checks on both releases. The commits after 4259601 up to 0c3278e change no input of the layouts or
 of sign-off: they add documents, run records, figures and the recorded
 figures, the printed lines of the ECO stage, and the grouping of CI's steps.
 ``make signoff`` and ``make views`` were run again from a clean checkout of
-the tagged commit and gave the same figures (run record "Whole sign-off of
-release 1.1", section Again from the tag).
+commit 0c3278e and gave the same figures (run record "Whole sign-off of
+release 1.1", section Again from the release commit).
 
 Status
 ======
@@ -104,7 +104,7 @@ Release 1.0 stays buildable: its RTL, bench and layout scripts are unchanged,
 ``make -f tools/flow.mk tile-views`` and ``make -f tools/cluster.mk
 cluster-final`` rebuild its databases, ``signoff run signoff/cluster.toml``
 signs it off, and ``make views-1.0`` gathers its views in
-``build/handoff_1.0``. The tag ``v1.0`` and "Furlong-ATTN release 1.0" name
+``build/handoff_1.0``. Commit 4cf51e6 and "Furlong-ATTN release 1.0" name
 its commit.
 
 Still open

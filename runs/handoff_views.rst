@@ -32,8 +32,8 @@ they cost a little area and leakage, and they are listed here as a weakness of t
 Release run
 -----------
 
-``make signoff SIGNOFF_RECORD=--record`` and then ``make views``, from a clean clone of commit 4cf51e6 (tagged
-``v1.0``) on a build folder that started empty. Both exited with 0, and the manifest names that commit and no
+``make signoff SIGNOFF_RECORD=--record`` and then ``make views``, from a clean clone of commit 4cf51e6 (release
+1.0) on a build folder that started empty. Both exited with 0, and the manifest names that commit and no
 problem::
 
     CHECK write_sdc_func PASS attn_cluster_func.sdc written from cluster_func.sdc; 3 allowed warnings

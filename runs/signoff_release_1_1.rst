@@ -100,14 +100,14 @@ Not run
 -------
 
 The deck did not see the windows that neither draw took. Power and IR ran at TT and 25 C only, and the 85 C
-estimate of the specification was not made again for 1.1. Commits after 4259601 up to the tagged release
+estimate of the specification was not made again for 1.1. Commits after 4259601 up to the release commit
 change no input of the layouts or of sign-off: they add documents, run records, figures and the recorded
 figures, the printed lines of the ECO stage, and CI's grouping of its steps.
 
-Again from the tag
-------------------
+Again from the release commit
+-----------------------------
 
-The same two commands ran again in a fresh clone of the tagged commit 0c3278e (``v1.1``), with a build folder
+The same two commands ran again in a fresh clone of the release commit 0c3278e, with a build folder
 that started empty and the machine otherwise idle. Both exited 0, in 83 minutes together. Every figure of the
 three sign-off runs equalled that of the run above, except the simulation time of the ``rtl`` check;
 ``--record`` left ``runs/signoff.csv`` unchanged; the ECO's DEF was the same byte for byte; and every own

@@ -66,9 +66,9 @@ cbc05c3
     of that file, so nothing was compared. ``lock`` is not applicable in a clone that stands alone; run in the
     working checkout, ``signoff run --only lock`` passes at both levels.
 
-4cf51e6 (tagged v1.0)
+4cf51e6 (release 1.0)
     The commits after 3b364e5 change no input of the layouts or of sign-off, and the same command, followed
-    by ``make views``, was run again from a clean clone of the tagged commit on an empty build folder. Both
+    by ``make views``, was run again from a clean clone of that commit on an empty build folder. Both
     exited with 0. The tile said ``SIGNOFF PASS`` and the cluster ``SIGNOFF OPEN`` on ``rtl`` alone, every
     own check passed with the same lines as above, both levels' figures agree with 3b364e5's in every digit,
     and ``runs/signoff.csv`` came out unchanged (record "Hand-off views of release 1.0" for the views).

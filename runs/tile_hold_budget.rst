@@ -9,8 +9,8 @@ paths. We measured each term again, flat, on the routed top of release 1.1 with 
 Run
 ---
 
-* Build: ``make signoff`` and ``make views`` from a fresh clone of the tagged commit 0c3278e (v1.1), record
-  "Whole sign-off of release 1.1", section "Again from the tag". The top is the ECO's final netlist with its
+* Build: ``make signoff`` and ``make views`` from a fresh clone of commit 0c3278e (release 1.1), record
+  "Whole sign-off of release 1.1", section "Again from the release commit". The top is the ECO's final netlist with its
   parasitics (``cluster_eco1``), and every tile instance gets the tile's own netlist and parasitics.
 * Command: ``scripts/hold_budget.tcl`` in the layout tool, run as ``tools/checks.mk`` runs the flat checks, with
   the flat settings of release 1.1's own checks (``FLAT_TOP=attn_cluster``, both final netlists, both SPEFs at
