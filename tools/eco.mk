@@ -93,11 +93,11 @@ $(ECO_BUILD)/attn_cluster_%.lib: $(ECO_RESULTS)/6_1_fill.odb
 
 eco-views: eco-final eco-abstract $(ECO_VIEW_LIBS)
 
-# Tie cells without a load in the routed databases of the tile, of release 1.0 and of the ECO
+# Tie cells without a load in the routed databases of both tiles, of release 1.0 and of the ECO
 .PHONY: tie-cells
 tie-cells:
-	@for stage in tile:$(TILE_RESULTS)/6_final.odb cluster:$(CLUSTER_RESULTS)/6_final.odb \
-	  cluster_eco1:$(ECO_RESULTS)/6_final.odb; do \
+	@for stage in tile:$(TILE_RESULTS)/6_final.odb tile_power:$(BUILD_DIR)/tile_power/results/asap7/tile/base/6_final.odb \
+	  cluster:$(CLUSTER_RESULTS)/6_final.odb cluster_eco1:$(ECO_RESULTS)/6_final.odb; do \
 	  STAGE_NAME=$${stage%%:*} STAGE_DB=$${stage#*:} laypnr -exit $(PROJECT_DIR)/flow/cluster_eco/tie_cells.tcl \
 	    2>&1 | grep '^TIES' || echo "TIES $${stage%%:*}: no result"; \
 	done
