@@ -152,7 +152,29 @@ checks-power: eco-sources
 	  $(POWER_CHECK_SETTINGS) || status=1; \
 	$(MAKE) power-equiv-final || status=1; \
 	$(MAKE) power-equiv-final-selftest || status=1; \
+	$(MAKE) power-frozen-check || status=1; \
+	$(MAKE) power-frozen-check-selftest || status=1; \
 	exit $$status
+
+# The top of release 1.2 is that of release 1.1: its final DEF and netlist equal the ECO's, byte for byte.
+# Stands in for sign-off's frozen check, which refuses a layout equal to its start.
+POWER_FROZEN_DEF ?= $(POWER_CLUSTER_BUILD)/final.def
+
+.PHONY: power-frozen-check power-frozen-check-selftest
+power-frozen-check:
+	@if cmp -s $(ECO_BUILD)/final.def $(POWER_FROZEN_DEF) && cmp -s $(ECO_BUILD)/final.v $(POWER_CLUSTER_BUILD)/final.v; \
+	then echo "CHECK frozen_top PASS final DEF and netlist equal to release 1.1's"; \
+	else echo "CHECK frozen_top FAIL the top differs from release 1.1's"; exit 1; fi
+
+# The comparison must fail on a copy of the DEF with one placed cell moved by a site.
+power-frozen-check-selftest:
+	mkdir -p $(BUILD_DIR)/checks_power
+	awk '!done && match($$0, /PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 9, RLENGTH - 10) + 54; \
+	  $$0 = substr($$0, 1, RSTART + 8) x substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
+	  $(POWER_CLUSTER_BUILD)/final.def > $(BUILD_DIR)/checks_power/moved_cell.def
+	if $(MAKE) -s power-frozen-check POWER_FROZEN_DEF=$(BUILD_DIR)/checks_power/moved_cell.def; \
+	then echo "SELFTEST FAIL frozen_top passed a moved cell"; exit 1; \
+	else echo "SELFTEST PASS frozen_top failed on a moved cell"; fi
 
 # Release 1.1
 # The RTL and bench of release 1.0 stay as they are, so that make rebuilds 1.0. Release 1.1 is a patch of
