@@ -250,7 +250,7 @@ HANDOFF_1_2 = HANDOFF_CLUSTER=$(POWER_CLUSTER_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(B
 
 # Release 1.2, from the top of 1.1 and the new tile, whose abstract pins must equal those of 1.0 at both levels.
 # The tile's typical view also carries its power at the power virus.
-views: power-tile-views power-cluster-views eco-sources
+views: tile-views cluster-views power-tile-views power-cluster-views eco-sources
 	rm -rf $(HANDOFF_WORK)
 	status=0; \
 	$(MAKE) handoff-files $(HANDOFF_1_2) || status=1; \
@@ -297,6 +297,7 @@ views-pins-selftest:
 	for pair in $(CLUSTER_BUILD)/attn_cluster.lef:$(POWER_CLUSTER_BUILD)/attn_cluster.lef \
 	  $(TILE_BUILD)/attn_tile.lef:$(POWER_TILE_BUILD)/attn_tile.lef; do \
 	  moved=$(BUILD_DIR)/checks/moved_pin_$$(basename $${pair##*:}); \
+	  if [ ! -f $${pair%%:*} ] || [ ! -f $${pair##*:} ]; then echo "SELFTEST FAIL no abstract $${pair}"; status=1; continue; fi; \
 	  awk '!done && /^ *RECT/ { $$2 = $$2 + 0.036; done = 1 } { print }' $${pair##*:} > $$moved; \
 	  if $(PYTHON) scripts/compare_pins.py $${pair%%:*} $$moved; \
 	  then echo "SELFTEST FAIL abstract_pins passed a moved pin in $$(basename $$moved)"; status=1; \
