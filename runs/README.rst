@@ -262,7 +262,7 @@ without fill and taps. A dash means the stage did not produce the figure.
      - --
      - signoff_whole_clean.rst
    * - make signoff and make views, release 1.0
-     - 4cf51e6 (v1.0)
+     - 4cf51e6 (release 1.0)
      - both
      - tile PASS, cluster OPEN (rtl tool row), own checks and read-back pass
      - +31.0 / +36.4
@@ -339,7 +339,7 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 3,779 / 2,812 / 2,928
      - signoff_release_1_1.rst, eco1.rst
    * - make signoff and make views, release 1.1 again
-     - 0c3278e (v1.1)
+     - 0c3278e (release 1.1)
      - tile, cluster, cluster_eco1
      - the same verdicts and figures as at 4259601
      - +31.0 / +36.4 / +23.1
@@ -349,3 +349,146 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,779 / 2,812 / 2,928
      - signoff_release_1_1.rst
+   * - Power breakdown of release 1.0's tile
+     - 4259601 (sign-off run)
+     - tile
+     - power tables from sign-off's files
+     - +31.0
+     - 0
+     - +6.6
+     - 0
+     - 0 beyond stock
+     - 3,779
+     - tile_power_breakdown.rst
+   * - Lane hold budget, flat, release 1.1 top
+     - 0c3278e (build)
+     - cluster_eco1 + tile
+     - flat sessions at FF and SS; budget 12 ps after the reference
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tile_hold_budget.rst
+   * - Clock-tree trials X1 to X7
+     - 9885d9a, working tree
+     - tile_power
+     - clock tree from 1.0's placement; power estimate
+     - +4.4 to -8.6 (placement)
+     - 0
+     - +4.4 / +10.0
+     - --
+     - --
+     - --
+     - tile_power_layout.rst
+   * - X2 through global route
+     - 9885d9a, working tree
+     - tile_power
+     - global route; 12.993 mW estimate
+     - +7.7 (flow)
+     - 0
+     - +10.0
+     - 0
+     - --
+     - --
+     - tile_power_layout.rst
+   * - Layout A, provisional budget
+     - 18a26ed
+     - tile_power
+     - GDS; 12.700 mW estimate on the flow's parasitics
+     - +21.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - --
+     - 3,716
+     - tile_power_layout.rst
+   * - Layout B, budget +12 ps
+     - 18a26ed with the budget
+     - tile_power
+     - whole sign-off: all pass but record; flat hold +1.5 ps at FF (review)
+     - +32.4
+     - 0
+     - +8.3
+     - 0
+     - 0 beyond stock
+     - 3,675
+     - tile_power_layout.rst
+   * - Trial with the default tree beside B
+     - working tree
+     - tile_power
+     - GDS; 12.408 mW estimate
+     - +14.3 (flow)
+     - 0
+     - +9.0 (flow)
+     - 0
+     - --
+     - --
+     - tile_power_layout.rst
+   * - Layout C, scan and output budgets, leaf buffers spread
+     - 72477ec's inputs
+     - tile_power
+     - sign-off of slack, power and IR: 12.42 mW, IR 0.31% / 0.33%
+     - +27.5
+     - 0
+     - +9.1
+     - 0
+     - --
+     - --
+     - tile_power_layout.rst
+   * - Trial C without spreading, trials C1 to C3 of tree buffers
+     - working tree
+     - tile_power
+     - GDS, and clock tree; power estimates
+     - +12.9 (flow)
+     - 0
+     - -0.6 (flow)
+     - --
+     - --
+     - --
+     - tile_power_layout.rst
+   * - Layout D, tree buffers up to BUFx8
+     - 72477ec
+     - tile_power, cluster_power
+     - tile whole sign-off: all pass but record, 12.11 mW; top electrical fails (scan_out slew 0.53 ns)
+     - +27.7
+     - 0
+     - +7.8
+     - 0
+     - 0 beyond stock
+     - 3,669
+     - tile_power_layout.rst
+   * - Layout E, delay cells only after the tree
+     - 860cbda
+     - tile_power, cluster_power
+     - tile sign-off to the bench; top electrical fails (status_fault slew 0.378 ns)
+     - +27.9
+     - 0
+     - +7.4
+     - 0
+     - --
+     - --
+     - tile_power_layout.rst
+   * - Layout F, status buffers kept
+     - 2aec3f7
+     - tile_power, cluster_power
+     - tile whole sign-off: all pass but record, 12.13 mW; top: all pass but rtl (tool) and record; own checks
+     - +27.5 / top +33.7
+     - 0
+     - +9.6 / top +7.3
+     - 0
+     - 0 beyond stock
+     - 3,670
+     - tile_power_layout.rst
+   * - make signoff and make views, release 1.2
+     - 2aec3f7
+     - tile, cluster, cluster_eco1, tile_power, cluster_power
+     - all five signed off: tile and tile_power PASS; cluster, cluster_eco1 and cluster_power OPEN on rtl (tool row), cluster_power also on frozen and its cells_moved goal (tool rows); own checks pass, views read back, abstract pins equal to 1.0
+     - +31.0 / +36.4 / +23.1 / +27.5 / +33.7
+     - 0
+     - +6.6 / +7.2 / +7.3 / +9.6 / +7.3
+     - 0
+     - 0 beyond stock
+     - 3,779 / 2,812 / 2,928 / 3,670 / 2,928
+     - signoff_release_1_2.rst

@@ -33,6 +33,23 @@ cluster_eco1,setup_slack_ns,0.023072
 cluster_eco1,synth_cells,13395
 cluster_eco1,timed_endpoints,22160
 cluster_eco1,wire_length_um,170768
+cluster_power,bench_fold_cycles,64
+cluster_power,bench_keys_per_block,7
+cluster_power,bench_macs_per_cycle,112
+cluster_power,cell_area_um2,2928.35
+cluster_power,core_area_um2,68137
+cluster_power,die_area_um2,69374.7
+cluster_power,excepted_endpoints,1978
+cluster_power,exceptions,15
+cluster_power,hold_slack_ns,0.00725
+cluster_power,mac_rate_margin,0
+cluster_power,max_delays_ns,12.8888
+cluster_power,period_ns,0.8888
+cluster_power,power_mw,114.426
+cluster_power,setup_slack_ns,0.033737
+cluster_power,synth_cells,13395
+cluster_power,timed_endpoints,22160
+cluster_power,wire_length_um,170768
 tile,bench_fold_cycles,64
 tile,bench_keys_per_block,7
 tile,bench_macs_per_cycle,112
@@ -48,3 +65,18 @@ tile,setup_slack_ns,0.030971
 tile,synth_cells,25497
 tile,timed_endpoints,14216
 tile,wire_length_um,112243
+tile_power,bench_fold_cycles,64
+tile_power,bench_keys_per_block,7
+tile_power,bench_macs_per_cycle,112
+tile_power,cell_area_um2,3669.87
+tile_power,core_area_um2,6517.26
+tile_power,die_area_um2,6561
+tile_power,excepted_endpoints,0
+tile_power,exceptions,4
+tile_power,hold_slack_ns,0.009602
+tile_power,period_ns,0.8888
+tile_power,power_mw,12.1276
+tile_power,setup_slack_ns,0.027514
+tile_power,synth_cells,25497
+tile_power,timed_endpoints,14216
+tile_power,wire_length_um,110574
