@@ -16,12 +16,15 @@ its east pins face the next cluster's west pins at the same heights and its
 north and south pins face the memory tiles. The block routes signals on M2 to M7, and M8 and M9 carry its
 power only.
 
-These notes hold for release 1.1 and, where they say so, for 1.0. Release 1.1
-adds two read-only registers and changes the revision in ID, as an ECO on the
-routed layout of 1.0. Its abstract has the same size, pins, pin shapes and
-layers as that of 1.0, so the chip swaps the views of 1.1 for those of 1.0
-without moving anything. Its netlist, timing views, parasitics, constraints
-and activity are new and replace the old ones together.
+These notes hold for release 1.2 and, where they say so, for 1.0 and 1.1.
+Release 1.1 added two read-only registers and changed the revision in ID, as
+an ECO on the routed layout of 1.0. Release 1.2 keeps that routed top and
+lays the tile out again for power, with the tile's RTL, outline, pins and
+clock pin of 1.0. The abstracts of the cluster and of the tile have the same
+size, pins, pin shapes and layers in all three releases, so the chip swaps
+the views of one release for another without moving anything. A release's
+netlists, timing views, parasitics, constraints and activity replace the old
+ones together, the tile's with the cluster's.
 
 
 Pins
@@ -112,9 +115,11 @@ chip's skew between the ``clk`` pins of two neighbours adds straight to those
 budgets. The mean arrival of ``clk`` at the cluster's port registers, its
 insertion delay as the budgets see it, is 422.0 ps at SS, 308.1 ps at TT and
 244.5 ps at FF in release 1.1, and those registers lie within 23.6 ps of that
-mean (whole sign-off run of release 1.1, see "What was run"). Release 1.0 had
-417.9, 305.2 and 242.3 ps, within 21.3 ps, so a chip that moves from 1.0 to
-1.1 sees 4.1 ps more insertion at SS on every cluster alike.
+mean (whole sign-off run of release 1.1). Release 1.0 had 417.9, 305.2 and
+242.3 ps, within 21.3 ps, so a chip that moves from 1.0 to 1.1 sees 4.1 ps
+more insertion at SS on every cluster alike. Release 1.2 keeps the top of
+1.1, whose port registers are the top's own, and gives the same 422.0, 308.1
+and 244.5 ps within 23.6 ps (see "What was run").
 
 
 Clocks and resets
@@ -192,21 +197,21 @@ does not use itself.
      - VDD
      - VSS
      - Share
-   * - Tile, 13.20 mW each
-     - 0.359%
-     - 0.406%
+   * - Tile, 12.13 mW each (release 1.2)
+     - 0.306%
+     - 0.292%
      - 0.5%
-   * - Top, 122.96 mW the cluster (release 1.1)
-     - 1.010%
-     - 0.914%
+   * - Top, 114.43 mW the cluster (release 1.2)
+     - 0.972%
+     - 0.890%
      - 1.9%
    * - Both, at 1.25 times the power
-     - 1.71%
-     - 1.65%
+     - 1.60%
+     - 1.48%
      - 3%
    * - Left to the chip at 1.25 times the power
-     - 1.29%
-     - 1.35%
+     - 1.40%
+     - 1.52%
      -
 
 The power is that of the bench's ``+test=virus`` run on the final netlists,
@@ -214,10 +219,14 @@ with every clock gate forced open. It includes 0.07 mW in each tile for the
 thermal sensor, a planning figure of 100 uA from VDD, since the sensor's views
 carry no power. The kit's only typical library is at 25 C. The specification
 (section Temperature) estimates that 85 C adds about 1.4% to the power through
-leakage, and bounds it at 24%. Scaled the same way, release 1.1 comes to
-1.74% and 1.67% at 85 C and at most 2.12% and 2.05%; these are estimates,
-not runs. Release 1.0's top dropped 1.001% and 0.893% at 122.6 mW. The maps of both levels, before and after the hot-spot fixes, are
-in the hand-off folder (``*_ir_spots_before.png`` and ``*_after.png``).
+leakage, and bounds it at 24%. Scaled the same way, release 1.2 comes to
+1.62% and 1.50% at 85 C and at most 1.98% and 1.83%; these are estimates,
+not runs. Release 1.1 dropped 0.359% and 0.406% in the tile at 13.20 mW and
+1.010% and 0.914% at the top at 122.96 mW, 1.71% and 1.65% together at 1.25
+times the power. The tile's maps before and after release 1.2
+(``tile_power_ir_before.png`` and ``_after.png``), where the worst drop of
+release 1.0 sat at a leaf clock buffer, and the top's maps before and after
+its hot-spot fixes (``cluster_ir_spots_*.png``) are in the hand-off folder.
 
 
 Thermal sensors
@@ -278,12 +287,19 @@ test pins are timed against both clocks, with 200 ps outside the cluster for
 Hand-off views
 ==============
 
-``make views`` builds both levels and the ECO of release 1.1 if needed and
-gathers what the chip needs for release 1.1 in one folder, ``build/handoff``.
-It also compares the abstract of 1.1 with that of 1.0 (size, every pin, its
-direction, use, layers and rectangles) and fails on any difference, and shows
-that comparison failing once on a copy with one pin moved by a track.
-``make views-1.0`` gathers the views of release 1.0 in ``build/handoff_1.0``. Its ``MANIFEST.rst`` is generated with the
+``make views`` builds every level of release 1.2 if needed and gathers what
+the chip needs for it in one folder, ``build/handoff``. It also compares the
+abstracts of the cluster and of the tile with those of 1.0 (size, every pin,
+its direction, use, layers and rectangles) and fails on any difference, and
+shows each comparison failing once on a copy with one pin moved by a track.
+The tile's typical view carries the tile's power at the virus: its leakage,
+and its dynamic power as energy at each rising edge of ``clk``, so that a
+chip's power run with ``clk`` at 1.125 GHz gives the tile's 12.13 mW. The
+slow and fast views carry no power. ``make views-1.1`` and ``make views-1.0``
+gather the views of releases 1.1 and 1.0 in ``build/handoff_1.1`` and
+``build/handoff_1.0``. To move from 1.1 to 1.2 the chip swaps the tile's views
+and layout and the cluster's GDS, netlist, Liberty views, parasitics and
+activity together; the cluster's abstract and constraints stay. Its ``MANIFEST.rst`` is generated with the
 folder and lists every file with the make target and step that made it and the
 checks that read it. Nothing in the folder names a file of the project or of
 an installation.
@@ -360,14 +376,16 @@ What was run
 ============
 
 The figures in these notes come from one ``make signoff`` from a clean
-checkout of commit 4259601 (run record "Whole sign-off of release 1.1"): both
-levels of release 1.0 laid out from RTL, the ECO of release 1.1, the whole
-sign-off of the tile, of 1.0's cluster and of 1.1's cluster, and the
-project's own checks on both releases, then ``make views``. The tile's
-sign-off passes. Each cluster's passes every check but ``rtl``, which reads
-the east edges' stage arrays in the wrong order and is kept open as a tool
-fault; the project's own equivalence proof of each final netlist against its
-RTL passes in its place.
+checkout that started at commit 2aec3f7 and moved to c6e8a9e, with ``make views``
+at the release commit 75c94b9 (run record "Whole sign-off of release 1.2"): both levels of release 1.0 laid out from RTL, the ECO of release 1.1,
+the tile of release 1.2, the whole sign-off of both tiles and of the three
+clusters, and the project's own checks on each release, then ``make views``.
+Both tiles' sign-off passes. Each cluster's passes every check but ``rtl``,
+which reads the east edges' stage arrays in the wrong order and is kept open
+as a tool fault; the project's own equivalence proof of each final netlist
+against its RTL passes in its place. At release 1.2's cluster the ``frozen``
+check also stands open, since it stops on a top that equals its start byte for
+byte, and a byte-for-byte comparison stands in.
 
 What was not run, or was only sampled:
 
