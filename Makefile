@@ -240,7 +240,7 @@ power-early-tile: power-tile-place
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 
-.PHONY: views views-1.0 views-1.1 views-pins views-pins-selftest handoff-tile-power
+.PHONY: views views-1.0 views-1.1 views-pins views-pins-selftest views-corners views-corners-selftest handoff-tile-power
 HANDOFF_1_1 = HANDOFF_CLUSTER=$(ECO_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_eco1 \
   HANDOFF_SOURCES=$(ECO_SOURCES)
 HANDOFF_1_2 = HANDOFF_CLUSTER=$(POWER_CLUSTER_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_power \
@@ -260,6 +260,8 @@ views: tile-views cluster-views power-tile-views power-cluster-views eco-sources
 	$(MAKE) views-check $(HANDOFF_1_2) || status=1; \
 	$(MAKE) views-pins || status=1; \
 	$(MAKE) views-pins-selftest || status=1; \
+	$(MAKE) views-corners || status=1; \
+	$(MAKE) views-corners-selftest || status=1; \
 	exit $$status
 
 handoff-tile-power:
@@ -282,6 +284,26 @@ views-1.0: tile-views cluster-views
 	  $(MAKE) $$step HANDOFF=$(BUILD_DIR)/handoff_1.0 HANDOFF_WORK=$(BUILD_DIR)/handoff_1.0_work || status=1; \
 	done; \
 	exit $$status
+
+# The timing views of the hand-off in corner order: each block's clock-to-output falls from the slow view to
+# the fast one, which a view written with several corners loaded would not show. Every view set is tried.
+VIEWS_CORNER_SETS = attn_tile attn_cluster
+views-corners:
+	mkdir -p $(HANDOFF_WORK)
+	status=0; \
+	for cell in $(VIEWS_CORNER_SETS); do \
+	  $(PYTHON) scripts/liberty_corners.py --name views_corners_$$cell --out $(HANDOFF_WORK)/views_corners_$$cell.check \
+	    $(foreach view,slow typical fast,$(HANDOFF)/$${cell}_$(view).lib) || status=1; \
+	done; \
+	exit $$status
+
+# The corner check must fail on a fast view that carries the slow view's delays.
+views-corners-selftest:
+	mkdir -p $(BUILD_DIR)/checks
+	if $(PYTHON) scripts/liberty_corners.py --name views_corners_selftest $(HANDOFF)/attn_tile_slow.lib \
+	  $(HANDOFF)/attn_tile_typical.lib $(HANDOFF)/attn_tile_slow.lib; \
+	then echo "SELFTEST FAIL views_corners passed a fast view with the slow delays"; exit 1; \
+	else echo "SELFTEST PASS views_corners failed on a fast view with the slow delays"; fi
 
 # The abstracts of release 1.2 against those of release 1.0, the top's and the tile's
 views-pins:
