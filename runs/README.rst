@@ -481,10 +481,21 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,670
      - tile_power_layout.rst
-   * - make signoff and make views, release 1.2
-     - 2aec3f7
+   * - make signoff and make views, release 1.2, first run
+     - 2aec3f7, moved to c6e8a9e; views 75c94b9
      - tile, cluster, cluster_eco1, tile_power, cluster_power
      - all five signed off: tile and tile_power PASS; cluster, cluster_eco1 and cluster_power OPEN on rtl (tool row), cluster_power also on frozen and its cells_moved goal (tool rows); own checks pass, views read back, abstract pins equal to 1.0
+     - +31.0 / +36.4 / +23.1 / +27.5 / +33.7
+     - 0
+     - +6.6 / +7.2 / +7.3 / +9.6 / +7.3
+     - 0
+     - 0 beyond stock
+     - 3,779 / 2,812 / 2,928 / 3,670 / 2,928
+     - signoff_release_1_2.rst
+   * - make signoff and make views, release 1.2, second run from a clean checkout
+     - 639a2f1; views 4c40b5b
+     - tile, cluster, cluster_eco1, tile_power, cluster_power
+     - as the first run, every figure equal; the tool rows tried again and still open; views, views-1.0 and views-1.1 exit 0, timing views in corner order
      - +31.0 / +36.4 / +23.1 / +27.5 / +33.7
      - 0
      - +6.6 / +7.2 / +7.3 / +9.6 / +7.3

@@ -1,6 +1,13 @@
 Whole sign-off of release 1.2
 =============================
 
+Two whole runs were made. The first, below under "Sign-off" to "Hand-off views", started at commit 2aec3f7
+and had its checkout moved during the run. The second, under "Second run", ran from a clean checkout of
+639a2f1 without a move, and its ``make views`` ran at 4c40b5b, the release commit; it gave the same figures.
+
+First run
+---------
+
 ``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone with a build folder that started empty, on this
 machine's 15 cores (flow steps at 8 threads, sign-off at ``-j 12``), and ``make views`` after it. The call
 laid out releases 1.0 and 1.1 from RTL as before, laid out the tile of release 1.2, ran the whole sign-off of
@@ -13,10 +20,10 @@ whose changes are documents, figures, the own frozen check, the tie-cell count a
 ``cluster_power``; no file that a layout or a sign-off configuration reads changed, and every step after the
 move read the new files. The first ``make views`` failed because the target did not build release 1.0's
 abstracts, which the pin comparison reads; its self-test then passed on the missing file. Commit 75c94b9
-mends both, and ``make views`` at that commit exited 0 in 3 minutes. The release commit is 75c94b9.
+mends both, and ``make views`` at that commit exited 0 in 3 minutes.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -48,7 +55,7 @@ The top's final DEF is release 1.1's, byte for byte, so the frozen check has not
 12.13 mW.
 
 Figures
--------
+~~~~~~~
 
 ==========================================  ======================  ======================
 figure                                      tile                    tile_power
@@ -76,7 +83,7 @@ The top's worst setup in release 1.2 is a path inside the east edge's normalizer
 (0, 3), the worst of 1.1, gained from the new tile's view.
 
 Own checks of release 1.2
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -104,7 +111,7 @@ passes with the budget of 40 ps (-19.1 ps at FF with 1.0, -17.7 ps with 1.1). Th
 lies on a path inside a tile, 0.1 ps over the 5 ps target.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ::
 
@@ -120,8 +127,76 @@ Hand-off views
     SELFTEST PASS abstract_pins failed on a moved pin in moved_pin_attn_tile.lef
     liberty_power: attn_tile leakage 0.0503 mW, 10734.3 fJ a cycle (12.077 mW at 1.125 GHz)
 
+Second run
+----------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit 639a2f1 with a build folder that
+started empty, on the same settings (flow steps at 8 threads, sign-off at ``-j 12``); a CI dry run shared the
+machine for its first ten minutes. Its checkout was not moved. It exited 0 after 70 minutes (14:09:50 to
+15:19:52 UTC on 22 December 2026), against 141 for the first run, which shared the machine for an hour. The
+clone was then brought to 4c40b5b, which adds the corner-order check of the timing views to ``make views``
+and changes no input of a layout or a sign-off, and ``make views`` (147 s), ``make views-1.0`` (85 s) and
+``make views-1.1`` (95 s) each exited 0 there. The release commit is 4c40b5b. The CI dry run that shared
+the machine (``.ci/run`` with an empty HOME and no other environment but PATH, in a clean clone of 639a2f1)
+passed in 574 s.
+
+The verdicts are those of the first run, word for word::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cluster (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna,
+    rebuilt, faults, record
+    SIGNOFF OPEN cluster_eco1 (not signed off): 29 passed; open: rtl; not applicable: lock, antenna, rebuilt,
+    record
+    SIGNOFF PASS tile_power: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cluster_power (not signed off): 26 passed; open: rtl, frozen, goals; not applicable: lock,
+    antenna, rebuilt, faults, record
+
+Every recorded figure equals the first run's: ``--record`` left ``runs/signoff.csv`` unchanged, and the own
+checks of all three releases printed the lines above (tile 13.197 mW and tile_power 12.128 mW, setup +31.0
+and +27.5 ps, hold +6.6 and +9.6 ps; cluster_power 114.43 mW, +33.7 / +7.3 ps; flat hold at FF 5.1 ps; skew
+48.2 ps at SS). ``signoff lock`` in the project's folder: ``LOCK PASS``, 0 of 8 locked files changed.
+
+The tool rows, tried again with sign-off 1.6d, are still open for the same causes::
+
+    OPEN  rtl          5 of 6 items passed, 322 s                 (cluster)
+            fail registers: 1090 of 3974 registers' next states differ from the RTL
+    OPEN  frozen       0 of 1 items passed, 4 s                   (cluster_power)
+            error run: frozen.start is the final layout itself
+    OPEN  rtl          5 of 6 items passed, 245 s                 (cluster_power)
+            fail registers: 1094 of 4192 registers' next states differ from the RTL
+    OPEN  goals        10 of 11 items passed, 0 s                 (cluster_power)
+            error cells_moved: this run measured no figure cells_moved
+
+``cluster_eco1`` failed its ``rtl`` item with the same 1,094 registers. The top's final DEF of release 1.2
+(``build/cluster_power/final.def``) is a file of its own, equal in content to release 1.1's
+(``build/eco1/final.def``), which the frozen check names as its start; the check stops on the equal content.
+
+Hand-off views at 4c40b5b::
+
+    CHECK handoff_activity PASS bench passed on the gates, 4057 ns from 95 ns
+    CHECK readback_attn_cluster PASS 1736 signal pins on M6, M4, M5, obstructions on 15 layers, 3 Liberty views
+    CHECK readback_attn_tile PASS 461 signal pins on M4, M5, obstructions on 12 layers, 3 Liberty views
+    MANIFEST 30 files listed, 0 problems
+    CHECK abstract_pins PASS 1738 pins and 1831 shapes equal, size 381.096 x 182.04
+    CHECK abstract_pins PASS 463 pins and 551 shapes equal, size 81 x 81
+    228 output pins; fast/slow clock-to-output from 0.520 to 0.615, median 0.592
+    slowest pin scan_out[9]: slow 277.4300 typical 204.4100 fast 160.9400 (1ps)
+    CHECK views_corners_attn_tile PASS 228 pins in corner order
+    848 output pins; fast/slow clock-to-output from 0.512 to 0.596, median 0.551
+    slowest pin scan_out[139]: slow 1039.0500 typical 749.6000 fast 578.1100 (1ps)
+    CHECK views_corners_attn_cluster PASS 848 pins in corner order
+    CHECK views_corners_selftest FAIL 228 faults, such as: east_o_data[0]: fast clock-to-output 188.0100 not
+    below 140.1300 by 3%
+    SELFTEST PASS views_corners failed on a fast view with the slow delays
+
+The timing views are written in one session a corner (one Liberty set loaded, then ``write_timing_model``),
+and the new check shows it on the views: every output's clock-to-output at FF is 0.52 to 0.62 of that at SS
+in the tile's view, and 0.51 to 0.60 in the top's. A fast view that carried the slow delays would hide hold
+misses in the chip's timing; the self-test shows the check failing on one. The same check on release 1.0's
+tile views from this run passes (228 pins, fast/slow 0.541 to 0.648).
+
 Not run
 -------
 
-No second DRC draw was made on release 1.2's layouts. The release run was not repeated from a clean checkout of
-the release commit; CI's dry run passed at c6e8a9e in 15 minutes.
+No second DRC draw was made on release 1.2's layouts (each run draws the same 36 of 81 windows of the tile
+and 149 of 741 of the top).
