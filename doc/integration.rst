@@ -367,6 +367,16 @@ result. It checks that:
 * the activity records every net of the cluster's and the tiles' netlists and
   no other.
 
+For release 1.2, ``make views`` also checks the tile's and the cluster's timing
+views for corner order (``scripts/liberty_corners.py``): every output's
+clock-to-output must fall by at least 3% from the slow view to the typical and
+from the typical to the fast. Each view is written in a session that loads only
+its own corner's libraries; a fast view written with several corners loaded
+could carry the slow clock-to-output and hide hold misses in the chip's
+timing. In the release run the fast views' clock-to-output is 0.52 to 0.62 of
+the slow views' at the tile and 0.51 to 0.60 at the cluster, and the check
+fails on a fast view replaced by the slow one.
+
 The IR maps are not checked. The SPEF files are taken from the last sign-off
 runs, so after a new layout they fail the read-back until sign-off has run on
 it again.
@@ -376,8 +386,9 @@ What was run
 ============
 
 The figures in these notes come from one ``make signoff`` from a clean
-checkout that started at commit 2aec3f7 and moved to c6e8a9e, with ``make views``
-at the release commit 75c94b9 (run record "Whole sign-off of release 1.2"): both levels of release 1.0 laid out from RTL, the ECO of release 1.1,
+checkout of commit 639a2f1, with ``make views`` at the release commit 4c40b5b
+(run record "Whole sign-off of release 1.2", second run): both levels of
+release 1.0 laid out from RTL, the ECO of release 1.1,
 the tile of release 1.2, the whole sign-off of both tiles and of the three
 clusters, and the project's own checks on each release, then ``make views``.
 Both tiles' sign-off passes. Each cluster's passes every check but ``rtl``,

@@ -9,18 +9,18 @@ tile's layout, netlist and views are new. At the power virus the tile draws
 12.13 mW, 8.1% less than the 13.20 mW of release 1.0, and the
 cluster 114.43 mW.
 
-Release 1.2 is commit 75c94b9. Its figures, in the README and below, come
-from one ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout, on a
-build folder that started empty, with ``make views`` after it at 75c94b9 (run
-record "Whole sign-off of release 1.2"). The run started at commit 2aec3f7, and
-its checkout was moved to c6e8a9e while release 1.1's ECO ran. The commits
-between change documents, figures, the own frozen check, the tie-cell count
-and the pending rows of ``cluster_power``, and no input of a layout or of a
-sign-off configuration. That call laid out releases 1.0
-and 1.1 from RTL as before, laid out the tile of 1.2, signed off all five
-configurations (``tile``, ``cluster``, ``cluster_eco1``, ``tile_power`` and
-``cluster_power``) and ran the project's own checks of each release. The
-commits after it change only documents, run records and recorded figures.
+Release 1.2 is commit 4c40b5b. Its figures, in the README and below, come
+from one ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of
+commit 639a2f1, on a build folder that started empty, with ``make views``,
+``make views-1.0`` and ``make views-1.1`` after it at 4c40b5b, which adds the
+timing views' corner-order check and changes no input of a layout or of a
+sign-off configuration (run record "Whole sign-off of release 1.2", second
+run). That call laid out releases 1.0 and 1.1 from RTL as before, laid out the
+tile of 1.2, signed off all five configurations (``tile``, ``cluster``,
+``cluster_eco1``, ``tile_power`` and ``cluster_power``) and ran the project's
+own checks of each release. An earlier whole run, which started at 2aec3f7 and
+had its checkout moved to c6e8a9e, gave the same figures. The commits after
+4c40b5b change only documents and run records.
 The tags of releases 1.0 and 1.1 are not in the repository as it lands; their
 notes name their commits, 4cf51e6 and 0c3278e.
 

@@ -27,13 +27,12 @@ RTL, and its byte-for-byte comparison of the 1.2 top with 1.1's, stand in for th
 
 ## Targets and results, release 1.2
 
-Every figure below comes from one `make signoff SIGNOFF_RECORD=--record` on a build folder that started empty,
-and `make views` after it. The run started from a clean checkout of commit 2aec3f7, and its checkout was moved
-to c6e8a9e during release 1.1's ECO; the commits between change documents, own checks and pending rows, and no
-input of a layout or of a sign-off configuration. `make views` ran at 75c94b9, the release commit, which adds
-release 1.0's abstracts to the views that the pin comparison reads (run record
-[runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)): the whole `signoff run` of release 1.2's tile
-("1.2 tile run") and of its cluster ("1.2 run"), and the own checks that follow them on release 1.2 ("own
+Every figure below comes from one `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
+639a2f1, on a build folder that started empty (70 minutes), and `make views` after it at 4c40b5b, the release
+commit, which adds the timing views' corner-order check to `make views` and changes no input of a layout or a
+sign-off. An earlier whole run, which started at 2aec3f7 and had its checkout moved, gave the same figures
+(run record [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)). The table names the parts of the
+call: the whole `signoff run` of release 1.2's tile ("1.2 tile run") and of its cluster ("1.2 run"), and the own checks that follow them on release 1.2 ("own
 checks", with the script named). The same call laid out and signed off releases 1.0 and 1.1 again, with the
 figures of their release notes; "1.0 tile run" is its run of release 1.0's tile. The recorded figures are in
 [runs/signoff.csv](runs/signoff.csv).
@@ -80,8 +79,11 @@ scan inputs' and lane outputs' budgets that the review found; the tile's worst s
 buffers; the tile's IR spot at a leaf clock buffer, cleared by spreading the leaf buffers; the tile's idle
 tie cells; the new tile under the unchanged routed top of 1.1, with timing, flat timing, skew, IR drop,
 routing, LVS, DRC, power, equivalence, bench, gate-level simulation, mutants and coverage; the hand-off views
-of release 1.2, which build, read back and keep both abstracts' pins of 1.0 (`make views`); releases 1.0 and
-1.1 rebuilt and signed off again in the same call, with their figures.
+of release 1.2, which build, read back and keep both abstracts' pins of 1.0, with each timing view written in
+a session of its own corner and its clock-to-output at FF 0.51 to 0.62 of that at SS (`make views`,
+`scripts/liberty_corners.py`, seen to fail on a fast view with the slow delays); releases 1.0 and 1.1 rebuilt
+and signed off again in the same call, with their figures, and their views built (`make views-1.0`, `make
+views-1.1`); the whole run repeated from a clean checkout with every figure equal.
 
 Open, each with its cause:
 
@@ -89,7 +91,7 @@ Open, each with its cause:
   (`[0:LAST]`) packed with element e on bit LAST-e and pairs bit b with the netlist register of element b, so
   1,090 next states of release 1.0 are compared with the wrong registers, and 1,094 of releases 1.1 and 1.2
   (the history's first flop and the event flop of each east edge read the same arrays). Sign-off 1.6d gives
-  the same result. `make -f tools/cluster.mk cluster-equiv-final`, `make eco-equiv-final` and `make
+  the same result, tried again in the release run. `make -f tools/cluster.mk cluster-equiv-final`, `make eco-equiv-final` and `make
   power-equiv-final` prove each final netlist equal to its RTL with `scan_en` held at 0, and each is seen to
   fail on a wrong netlist ([runs/cluster_rtl_check.rst](runs/cluster_rtl_check.rst)). Because of these rows the
   clusters' verdicts are OPEN and the design is not signed off.
@@ -97,7 +99,8 @@ Open, each with its cause:
   of 1.1 unchanged, its final DEF equal byte for byte to the frozen table's start, and the check stops on
   that ("frozen.start is the final layout itself"), so it gives no `cells_moved` figure either. `make
   power-frozen-check` compares the final DEF and netlist with release 1.1's byte for byte, fails on a copy
-  with one cell moved by a site, and stands in.
+  with one cell moved by a site, and stands in. Tried again in the release run with sign-off 1.6d: the same
+  stop, with the final DEF a file of its own equal in content to the start.
 * **DRC is sampled.** For a die of this size the check runs the deck on the 10 um windows that it draws. The
   rest of each die has not been checked by the deck.
 * **IR at 85 C is an estimate.** The kit's only typical library is at 25 C; no run at 85 C was made
@@ -129,7 +132,7 @@ layout, simulation and equivalence. Other files speak of those steps only by nam
 | `make power-tile-views` | release 1.2's tile from RTL to GDS with its views, in `build/tile_power` (every `tile-*` target has a `power-tile-*` twin) |
 | `make power-cluster-final` | release 1.2's top: the routed top of 1.1 with the new tile's views, to GDS |
 | `make signoff` | releases 1.0, 1.1 and 1.2 to GDS, `signoff run` on tile, cluster, cluster_eco1, tile_power and cluster_power, and the project's own checks of each release |
-| `make views` | the hand-off folder of release 1.2, `build/handoff`, with its manifest, read back in fresh sessions, and both abstracts' pins compared with 1.0's |
+| `make views` | the hand-off folder of release 1.2, `build/handoff`, with its manifest, read back in fresh sessions, both abstracts' pins compared with 1.0's, and the timing views checked for corner order |
 | `make views-1.1`, `make views-1.0` | the same views of releases 1.1 and 1.0 in `build/handoff_1.1` and `build/handoff_1.0` |
 
 Releases 1.0 and 1.1 stay buildable from the same checkout. Their RTL, bench, patches, layout scripts and
