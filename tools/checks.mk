@@ -189,6 +189,11 @@ SELFTEST_MINI = FLAT_TOP=mini_top FLAT_SDC=$(SELFTEST_CASES)/mini.sdc FLAT_CORNE
 SELFTEST_SKEWED = FLAT_TOP=mini_top FLAT_SDC=$(SELFTEST_CASES)/mini.sdc FLAT_CORNER=SS \
   FLAT_NETLISTS="$(SELFTEST)/top_skewed/mini_top.v $(SELFTEST)/block/mini_block.v" \
   FLAT_TOP_SPEF=$(SELFTEST)/top_skewed/mini_top.spef FLAT_BLOCKS=mini_block=$(SELFTEST)/block/mini_block.spef
+# The kit's RVT flops at SS, TT and FF, as three views of one block in corner order
+# A missing file is named as such, so that the passing case fails on it.
+SELFTEST_SEQ_LIBS = $(foreach corner,SS TT FF,$(or $(firstword $(wildcard \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_*.lib)), \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/no_SEQ_RVT_$(corner)_view.lib))
 SELFTEST_RTL = $(SELFTEST)/rtl_status_reset/rtl
 SELFTEST_PATCHED = $(SELFTEST_RTL)/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv,$(wildcard $(SELFTEST_RTL)/*.sv))
 
@@ -217,5 +222,9 @@ check-selftest: $(SELFTEST_FIXTURES)
 	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/hold_budget.tcl)
 	$(call selftest_case,hold_budget,delayed_block,fail,$(SELFTEST_SKEWED) HOLD_BUDGET_PS=40 \
 	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/hold_budget.tcl)
+	$(call selftest_case,views_corners,kit_flops,pass,python3 $(PROJECT_DIR)/scripts/liberty_corners.py \
+	  --name views_corners $(SELFTEST_SEQ_LIBS))
+	$(call selftest_case,views_corners,slow_as_fast,fail,python3 $(PROJECT_DIR)/scripts/liberty_corners.py \
+	  --name views_corners $(wordlist 1,2,$(SELFTEST_SEQ_LIBS)) $(firstword $(SELFTEST_SEQ_LIBS)))
 	@if [ -f $(SELFTEST)/wrong ]; then echo "SELFTEST FAIL $$(wc -l < $(SELFTEST)/wrong) cases wrong"; exit 1; fi
 	@echo "SELFTEST PASS"
