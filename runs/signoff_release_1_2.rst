@@ -138,7 +138,8 @@ clone was then brought to 4c40b5b, which adds the corner-order check of the timi
 and changes no input of a layout or a sign-off, and ``make views`` (147 s), ``make views-1.0`` (85 s) and
 ``make views-1.1`` (95 s) each exited 0 there. The release commit is 4c40b5b. The CI dry run that shared
 the machine (``.ci/run`` with an empty HOME and no other environment but PATH, in a clean clone of 639a2f1)
-passed in 574 s.
+passed in 574 s, and again at 40de3a3, whose own-check self-test adds the corner-order check's two cases
+(a pass on the kit's flops at SS, TT and FF, a fail with the SS view as the fast one), in 472 s.
 
 The verdicts are those of the first run, word for word::
 
