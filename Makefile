@@ -12,8 +12,9 @@ include tools/ci.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/cluster_power.mk
+include tools/recode.mk
 
-.PHONY: test ci model-test function function-tile function-cluster function-eco early early-tile early-cluster \
+.PHONY: test ci model-test function function-tile function-cluster function-eco function-recode early early-tile early-cluster \
   floorplan-check cluster-floorplan-check tile-placed-check signoff views
 
 # What CI runs on every landing
@@ -28,12 +29,15 @@ ci: model-test check-selftest
 ci-function:
 	$(MAKE) -j 1 function-tile function-cluster
 
+# Release 1.1's bench with mutants and coverage, and the locked bench alone on release 1.3's recoded copy
 ci-function-eco:
 	$(MAKE) -j 1 function-eco FUNCTION_ECO_CHECKS=$(FUNCTION_CHECKS)
+	$(MAKE) -j 1 function-recode
 
+# After the tile's views: release 1.3's proof of the recoded RTL against release 1.1's, with its failing case
 ci-layout:
 	$(MAKE) -j 1 tile-place tile-placed-check tile-placed-check-selftest floorplan-check tile-equiv-placed early \
-	  cluster-floorplan-check equiv-final-selftest
+	  cluster-floorplan-check equiv-final-selftest recode-equiv recode-equiv-selftest
 
 # Release 1.2's tile through placement, with its early sign-off, floorplan, scan and equivalence checks
 ci-power:
@@ -63,6 +67,14 @@ FUNCTION_ECO_CHECKS ?= $(FUNCTION_CHECKS),faults
 function-eco: eco-sources
 	$(SIGNOFF) run signoff/cluster_eco1.toml --only $(FUNCTION_ECO_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/cluster_eco1.function
+
+# Release 1.3: the locked bench, unchanged and with all its runs, on the recoded copy
+FUNCTION_RECODE_CHECKS ?= lock,design,bench
+
+.PHONY: function-recode
+function-recode: recode-sources
+	$(SIGNOFF) run signoff/cluster_recode.toml --only $(FUNCTION_RECODE_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/cluster_recode.function
 
 # Constraints and taps of every level before routing
 early: early-tile early-cluster
@@ -94,7 +106,7 @@ cluster-floorplan-check: early-cluster
 	$(PYTHON) scripts/check_cluster_floorplan.py $(BUILD_DIR)/cluster/placed.def $(TILE_BUILD)/attn_tile.lef \
 	  flow/cluster/config.mk
 
-# Both levels from a clean checkout to GDS, then sign-off and the project's own checks
+# Releases 1.0 to 1.3 from a clean checkout to GDS, then sign-off and the project's own checks of each
 # Every step runs even when an earlier one fails, so that one call shows every miss; the call fails at the end.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, which is then committed.
 SIGNOFF_RECORD ?=
@@ -116,6 +128,10 @@ signoff:
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	$(MAKE) -k checks-power || status=1; \
+	$(MAKE) hold-path-report || status=1; \
+	$(MAKE) recode-synth || status=1; \
+	$(SIGNOFF) run signoff/cluster_recode.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k checks-recode || status=1; \
 	exit $$status
 
 # The project's own checks on release 1.1: the same scripts on the ECO's final netlist, layout and parasitics,
@@ -176,6 +192,54 @@ power-frozen-check-selftest:
 	then echo "SELFTEST FAIL frozen_top passed a moved cell"; exit 1; \
 	else echo "SELFTEST PASS frozen_top failed on a moved cell"; fi
 
+# The worst hold paths at FF, flat and as the top's own timing with the tile's views sees them, with the port
+# budgets' reference register that each analysis takes, and in the flat view the worst path inside one tile.
+# A report for the run records, on the layouts and parasitics of release 1.2's sign-off runs.
+HOLD_PATH_CORNER ?= FF
+HOLD_PATH_TO ?= gen_west[1].u_west_edge.tile_s_data[9]$$_DFFE_PP_/D
+HOLD_PATH_SETTINGS = FLAT_TOP=attn_cluster FLAT_CORNER=$(HOLD_PATH_CORNER) FLAT_SDC=$(PROJECT_DIR)/constraints/cluster_func.sdc \
+  FLAT_LIBS=$(PROJECT_DIR)/views/thermal_sensor_$(shell echo $(HOLD_PATH_CORNER) | tr A-Z a-z).lib \
+  FLAT_TOP_SPEF=$(POWER_SIGNOFF)/cluster_power/parasitics/$(HOLD_PATH_CORNER).spef HOLD_PATH_TO='$(HOLD_PATH_TO)'
+
+.PHONY: hold-path-report
+hold-path-report:
+	mkdir -p $(BUILD_DIR)/checks_power
+	status=0; \
+	$(HOLD_PATH_SETTINGS) HOLD_PATH_VIEW=flat \
+	  FLAT_NETLISTS="$(POWER_SIGNOFF)/cluster_power/layout/final.v $(POWER_SIGNOFF)/tile_power/layout/final.v" \
+	  FLAT_BLOCKS=attn_tile=$(POWER_SIGNOFF)/tile_power/parasitics/$(HOLD_PATH_CORNER).spef \
+	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/hold_path_report.tcl > $(BUILD_DIR)/checks_power/hold_paths_flat.log 2>&1 || status=1; \
+	grep '^CHECK' $(BUILD_DIR)/checks_power/hold_paths_flat.log || status=1; \
+	$(HOLD_PATH_SETTINGS) HOLD_PATH_VIEW=views FLAT_TOP_NETLIST=$(POWER_SIGNOFF)/cluster_power/layout/final.v \
+	  HOLD_PATH_TILE_LIB=$(POWER_TILE_BUILD)/attn_tile_$(if $(filter FF,$(HOLD_PATH_CORNER)),fast,slow).lib \
+	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/hold_path_report.tcl > $(BUILD_DIR)/checks_power/hold_paths_views.log 2>&1 || status=1; \
+	grep '^CHECK' $(BUILD_DIR)/checks_power/hold_paths_views.log || status=1; \
+	exit $$status
+
+# The project's own checks on release 1.3: the same scripts on the sign-off run of cluster_recode, whose layout
+# is release 1.2's, with the recoded RTL; the equivalence of the recoded RTL with release 1.1's and of the final
+# netlist with the recoded RTL, the comparison of the recoded synthesis with release 1.1's, and the byte
+# comparison of the top with release 1.1's, each with its failing case
+RECODE_SIGNOFF = $(BUILD_DIR)/signoff/cluster_recode
+RECODE_CHECK_SETTINGS = CHECK_BUILD=$(BUILD_DIR)/checks_recode HOLD_BUDGET_PS=-12 \
+  TILE_DESIGN=$(POWER_SIGNOFF)/tile_power/layout/final.def TILE_NETLIST_FINAL=$(POWER_SIGNOFF)/tile_power/layout/final.v \
+  TILE_SPEF=$(POWER_SIGNOFF)/tile_power/parasitics/CORNER.spef TILE_LEF=$(POWER_TILE_BUILD)/attn_tile.lef \
+  CLUSTER_DESIGN=$(RECODE_SIGNOFF)/layout/final.def CLUSTER_NETLIST_FINAL=$(RECODE_SIGNOFF)/layout/final.v \
+  CLUSTER_SPEF=$(RECODE_SIGNOFF)/parasitics/CORNER.spef \
+  FOURSTATE_SOURCES="$(RECODE_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv, \
+    $(patsubst $(PROJECT_DIR)/rtl/%,$(RECODE_SOURCES)/rtl/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv)))"
+
+.PHONY: checks-recode
+checks-recode: recode-sources eco-sources
+	status=0; \
+	$(MAKE) -k check-fourstate check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(RECODE_CHECK_SETTINGS) || status=1; \
+	for step in recode-equiv recode-equiv-selftest recode-netlist-compare recode-netlist-compare-selftest \
+	  recode-equiv-final recode-equiv-final-selftest power-frozen-check power-frozen-check-selftest; do \
+	  $(MAKE) $$step || status=1; \
+	done; \
+	exit $$status
+
 # Release 1.1
 # The RTL and bench of release 1.0 stay as they are, so that make rebuilds 1.0. Release 1.1 is a patch of
 # both in eco/, applied to a copy in the build folder, which designs/cluster_eco1.json names.
@@ -232,6 +296,25 @@ power-floorplan-check:
 power-early-tile: power-tile-place
 	$(SIGNOFF) run signoff/tile_power.toml --early $(POWER_TILE_BUILD)/placed.def
 
+# Release 1.3
+# The east edge's stage arrays written with falling ranges, every element keeping its index, as a patch applied
+# after release 1.1's to a copy of its own, which designs/cluster_recode.json names. The bench is release 1.1's.
+RECODE_BUILD = $(BUILD_DIR)/recode
+RECODE_SOURCES = $(RECODE_BUILD)/src
+RECODE_PATCHES = $(ECO_PATCHES) $(PROJECT_DIR)/eco/recode.patch
+
+.PHONY: recode-sources
+recode-sources: $(RECODE_SOURCES)/applied
+
+$(RECODE_SOURCES)/applied: $(RECODE_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv)
+	rm -rf $(RECODE_SOURCES)
+	mkdir -p $(RECODE_SOURCES)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(RECODE_SOURCES)/
+	for patch in $(RECODE_PATCHES); do \
+	  patch -d $(RECODE_SOURCES) -p1 --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	done
+	touch $@
+
 # Hand-off views for chip integration
 # The cluster's GDS, abstract, netlist, timing views and constraints, the tile's and the sensor's views, the
 # parasitics of the last sign-off runs, the power-virus activity and the IR maps, gathered in one folder with a
@@ -240,7 +323,7 @@ power-early-tile: power-tile-place
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 
-.PHONY: views views-1.0 views-1.1 views-pins views-pins-selftest views-corners views-corners-selftest handoff-tile-power
+.PHONY: views views-1.0 views-1.1 views-1.2 views-pins views-pins-selftest views-corners views-corners-selftest handoff-tile-power
 HANDOFF_1_1 = HANDOFF_CLUSTER=$(ECO_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_eco1 \
   HANDOFF_SOURCES=$(ECO_SOURCES)
 HANDOFF_1_2 = HANDOFF_CLUSTER=$(POWER_CLUSTER_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_power \
@@ -248,20 +331,35 @@ HANDOFF_1_2 = HANDOFF_CLUSTER=$(POWER_CLUSTER_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(B
   HANDOFF_FIGURES="$(addprefix $(PROJECT_DIR)/doc/figures/,tile_power_ir_before.png tile_power_ir_after.png \
     cluster_ir_spots_before.png cluster_ir_spots_after.png)"
 
-# Release 1.2, from the top of 1.1 and the new tile, whose abstract pins must equal those of 1.0 at both levels.
-# The tile's typical view also carries its power at the power virus.
-views: tile-views cluster-views power-tile-views power-cluster-views eco-sources
+HANDOFF_1_3 = HANDOFF_CLUSTER=$(POWER_CLUSTER_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_recode \
+  HANDOFF_SOURCES=$(RECODE_SOURCES) HANDOFF_TILE=$(POWER_TILE_BUILD) HANDOFF_TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_power \
+  HANDOFF_FIGURES="$(addprefix $(PROJECT_DIR)/doc/figures/,tile_power_ir_before.png tile_power_ir_after.png \
+    cluster_ir_spots_before.png cluster_ir_spots_after.png)"
+
+# Release 1.3: the layout, netlist and constraints of release 1.2, whose routed top the recoded RTL keeps; the
+# recoded copy's bench gives the power-virus activity, and the top's parasitics come from its own sign-off run.
+# The abstract pins must equal those of 1.0 at both levels. The tile's typical view also carries its power at
+# the power virus.
+views: tile-views cluster-views power-tile-views power-cluster-views recode-sources
 	rm -rf $(HANDOFF_WORK)
 	status=0; \
-	$(MAKE) handoff-files $(HANDOFF_1_2) || status=1; \
+	$(MAKE) handoff-files $(HANDOFF_1_3) || status=1; \
 	$(MAKE) handoff-tile-power || status=1; \
-	$(MAKE) handoff-sdc $(HANDOFF_1_2) || status=1; \
-	$(MAKE) handoff-activity $(HANDOFF_1_2) || status=1; \
-	$(MAKE) views-check $(HANDOFF_1_2) || status=1; \
+	$(MAKE) handoff-sdc $(HANDOFF_1_3) || status=1; \
+	$(MAKE) handoff-activity $(HANDOFF_1_3) || status=1; \
+	$(MAKE) views-check $(HANDOFF_1_3) || status=1; \
 	$(MAKE) views-pins || status=1; \
 	$(MAKE) views-pins-selftest || status=1; \
 	$(MAKE) views-corners || status=1; \
 	$(MAKE) views-corners-selftest || status=1; \
+	exit $$status
+
+# Release 1.2, in a folder of its own, with its corner-order check
+views-1.2: tile-views cluster-views power-tile-views power-cluster-views eco-sources
+	status=0; \
+	for step in handoff-files handoff-tile-power handoff-sdc handoff-activity views-check views-corners; do \
+	  $(MAKE) $$step $(HANDOFF_1_2) HANDOFF=$(BUILD_DIR)/handoff_1.2 HANDOFF_WORK=$(BUILD_DIR)/handoff_1.2_work || status=1; \
+	done; \
 	exit $$status
 
 handoff-tile-power:

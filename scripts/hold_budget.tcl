@@ -14,6 +14,14 @@ if {![llength $tiles]} {
   finish FAIL "no block instances in $top"
 }
 
+# A signed distance from the tile's mean clock arrival, positive when earlier, in words without a sign
+proc from_mean {ps} {
+  if {$ps < 0} {
+    return [format "%.1f ps after the mean" [expr {-$ps}]]
+  }
+  return [format "%.1f ps before the mean" $ps]
+}
+
 # Early and late arrival of the clock's rising edge at a pin, empty without one
 proc clock_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
@@ -272,7 +280,8 @@ proc extreme {rows field order} {
 # Pairs of neighbouring tiles
 set tile_fed {}
 puts "\nNeighbouring tiles, launch to capture (ps): skew of the clock pins' middle arrivals, derate on the"
-puts "unshared clock paths in the top and inside the tiles, and the budget that their lanes need"
+puts "unshared clock paths in the top and inside the tiles, and the budget that their lanes need, in ps before"
+puts "the capturing tile's mean (a negative figure: that far after it)"
 puts [format "%-24s %5s %-22s %7s %7s %8s %8s %8s  %s" pair lanes "split" credit skew "top" inside need pin]
 foreach key [lsort [dict keys $pairs]] {
   set rows [dict get $pairs $key]
@@ -312,10 +321,9 @@ set sum [expr {-[dict get $worst clock_to_output] - [dict get $worst register_of
   + [dict get $worst derate_top]}]
 set rests [lmap row $tile_fed { dict get $row rest }]
 set direct [extreme $tile_fed need decreasing]
-puts [format "Sum of the worst terms: %.1f ps before the mean, or %.1f ps with the derate inside the tiles" \
-  $sum [expr {$sum + [dict get $worst derate_inside]}]]
-puts [format "Flat, the worst of these lane inputs: %.1f ps before the mean at %s" [dict get $direct need] \
-  [dict get $direct pin]]
+puts "Sum of the worst terms: [from_mean $sum], or [from_mean [expr {$sum + [dict get $worst derate_inside]}]]\
+  with the derate inside the tiles"
+puts "Flat, the worst of these lane inputs: [from_mean [dict get $direct need]] at [dict get $direct pin]"
 puts [format "The rest of each lane input's need lies between %.1f and %.1f ps" \
   [tcl::mathfunc::min {*}$rests] [tcl::mathfunc::max {*}$rests]]
 
@@ -323,13 +331,14 @@ puts [format "The rest of each lane input's need lies between %.1f and %.1f ps" 
 set edge_fed [lmap row $lanes { if {[dict get $row source] ne "top"} continue; set row }]
 if {[llength $edge_fed]} {
   set row [extreme $edge_fed need decreasing]
-  puts [format "\nLane inputs from the top's registers: %d, worst %.1f ps before the mean at %s from %s" \
-    [llength $edge_fed] [dict get $row need] [dict get $row pin] [dict get $row launcher]]
+  puts [format "\nLane inputs from the top's registers: %d, worst %s at %s from %s" \
+    [llength $edge_fed] [from_mean [dict get $row need]] [dict get $row pin] [dict get $row launcher]]
 }
 
 # Every lane input, earliest first
 puts "\nLane inputs (ps): earliest change, how far before the tile's mean it falls as is and as the hold check"
-puts "sees it, the credit above the split, and the worst flat hold slack through the pin"
+puts "sees it (a negative figure: that far after the mean), the credit above the split, and the worst flat hold"
+puts "slack through the pin"
 puts [format "%-32s %8s %8s %8s %7s %8s  %s" pin change "as is" need credit slack "launcher, endpoint"]
 foreach row [lsort -real -decreasing -index 1 [lmap row $lanes { list $row [dict get $row need] }]] {
   set row [lindex $row 0]
@@ -339,8 +348,8 @@ foreach row [lsort -real -decreasing -index 1 [lmap row $lanes { list $row [dict
 }
 
 set worst_lane [extreme $lanes need decreasing]
-set figure [format "%.1f ps before the mean at %s over %d lane inputs at %s (budget %s ps)" \
-  [dict get $worst_lane need] [dict get $worst_lane pin] [llength $lanes] $corner $budget]
+set figure [format "earliest lane input %s at %s over %d lane inputs at %s (budget: no earlier than %s)" \
+  [from_mean [dict get $worst_lane need]] [dict get $worst_lane pin] [llength $lanes] $corner [from_mean $budget]]
 if {[dict get $worst_lane need] > $budget} {
   finish FAIL $figure
 }
