@@ -77,8 +77,19 @@ foreach clock {clk hclk} {
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
+set inside_count 0
+set registers [all_registers -clock_pins -clock [get_clocks clk]]
+foreach pin $registers {
+  if {[string match u_tile_* [get_full_name $pin]]} { incr inside_count }
+}
+puts [format "REGISTERS clk %d, of which %d inside the tiles" [llength $registers] $inside_count]
+
 puts "\nWorst hold endpoints in the $view view at $corner"
 report_checks -path_delay min -group_path_count 10 -format end
+foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  puts [format "WORST %8.2f %s -> %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
 
 if {[info exists ::env(HOLD_PATH_TO)]} {
   foreach endpoint $::env(HOLD_PATH_TO) {
