@@ -340,7 +340,7 @@ HANDOFF_1_3 = HANDOFF_CLUSTER=$(POWER_CLUSTER_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(B
 # recoded copy's bench gives the power-virus activity, and the top's parasitics come from its own sign-off run.
 # The abstract pins must equal those of 1.0 at both levels. The tile's typical view also carries its power at
 # the power virus.
-views: tile-views cluster-views power-tile-views power-cluster-views recode-sources
+views: have-tile-views have-cluster-views have-power-tile-views have-power-cluster-views recode-sources
 	rm -rf $(HANDOFF_WORK)
 	status=0; \
 	$(MAKE) handoff-files $(HANDOFF_1_3) || status=1; \
@@ -352,13 +352,16 @@ views: tile-views cluster-views power-tile-views power-cluster-views recode-sour
 	$(MAKE) views-pins-selftest || status=1; \
 	$(MAKE) views-corners || status=1; \
 	$(MAKE) views-corners-selftest || status=1; \
+	$(MAKE) views-signed $(HANDOFF_SIGNED_1_3) || status=1; \
+	$(MAKE) views-signed-selftest $(HANDOFF_SIGNED_1_3) || status=1; \
 	exit $$status
 
 # Release 1.2, in a folder of its own, with its corner-order check
-views-1.2: tile-views cluster-views power-tile-views power-cluster-views eco-sources
+views-1.2: have-tile-views have-cluster-views have-power-tile-views have-power-cluster-views eco-sources
 	status=0; \
-	for step in handoff-files handoff-tile-power handoff-sdc handoff-activity views-check views-corners; do \
-	  $(MAKE) $$step $(HANDOFF_1_2) HANDOFF=$(BUILD_DIR)/handoff_1.2 HANDOFF_WORK=$(BUILD_DIR)/handoff_1.2_work || status=1; \
+	for step in handoff-files handoff-tile-power handoff-sdc handoff-activity views-check views-corners views-signed; do \
+	  $(MAKE) $$step $(HANDOFF_1_2) $(HANDOFF_SIGNED_1_2) HANDOFF=$(BUILD_DIR)/handoff_1.2 \
+	    HANDOFF_WORK=$(BUILD_DIR)/handoff_1.2_work || status=1; \
 	done; \
 	exit $$status
 
@@ -368,7 +371,7 @@ handoff-tile-power:
 	mv $(HANDOFF)/attn_tile_typical.lib.power $(HANDOFF)/attn_tile_typical.lib
 
 # Release 1.1, in a folder of its own
-views-1.1: tile-views cluster-views eco-views
+views-1.1: have-tile-views have-cluster-views have-eco-views
 	status=0; \
 	for step in handoff-files handoff-sdc handoff-activity views-check; do \
 	  $(MAKE) $$step $(HANDOFF_1_1) HANDOFF=$(BUILD_DIR)/handoff_1.1 HANDOFF_WORK=$(BUILD_DIR)/handoff_1.1_work || status=1; \
@@ -376,12 +379,54 @@ views-1.1: tile-views cluster-views eco-views
 	exit $$status
 
 # Release 1.0, in a folder of its own
-views-1.0: tile-views cluster-views
+views-1.0: have-tile-views have-cluster-views
 	status=0; \
 	for step in handoff-files handoff-sdc handoff-activity views-check; do \
 	  $(MAKE) $$step HANDOFF=$(BUILD_DIR)/handoff_1.0 HANDOFF_WORK=$(BUILD_DIR)/handoff_1.0_work || status=1; \
 	done; \
 	exit $$status
+
+# The levels that the hand-off gathers, built only where a file is missing
+# The flow merges a level's GDS again on every call of its final step, and the new file, equal in its shapes,
+# differs from the one that sign-off judged in the date in its header. So the hand-off targets build a level
+# only when one of its files is missing, and take the judged files as they are otherwise.
+HAVE_FILES_tile-views = $(addprefix $(TILE_BUILD)/,final.gds final.v attn_tile.lef) $(TILE_VIEW_LIBS)
+HAVE_FILES_cluster-views = $(addprefix $(CLUSTER_BUILD)/,final.gds final.v attn_cluster.lef) $(CLUSTER_VIEW_LIBS)
+HAVE_FILES_power-tile-views = $(addprefix $(POWER_TILE_BUILD)/,final.gds final.v attn_tile.lef \
+  attn_tile_slow.lib attn_tile_typical.lib attn_tile_fast.lib)
+HAVE_FILES_power-cluster-views = $(addprefix $(POWER_CLUSTER_BUILD)/,final.gds final.v attn_cluster.lef) \
+  $(POWER_CLUSTER_VIEW_LIBS)
+HAVE_FILES_eco-views = $(addprefix $(ECO_BUILD)/,final.gds final.v attn_cluster.lef) $(ECO_VIEW_LIBS)
+
+.PHONY: have-tile-views have-cluster-views have-power-tile-views have-power-cluster-views have-eco-views
+have-tile-views have-cluster-views have-power-tile-views have-power-cluster-views have-eco-views:
+	@missing=0; for file in $(HAVE_FILES_$(@:have-%=%)); do [ -f $$file ] || missing=1; done; \
+	if [ $$missing = 1 ]; then $(MAKE) $(@:have-%=%); else echo "$(@:have-%=%): every file present, taken as built"; fi
+
+# The hand-off's GDS, abstracts and timing views of the tile are the files that the cluster's sign-off run
+# judged, byte for byte. The tile's typical view is left out: the hand-off adds the tile's power to it.
+.PHONY: views-signed views-signed-selftest
+HANDOFF_SIGNED_PAIRS = $(HANDOFF)/attn_cluster.gds=$(HANDOFF_SIGNED_CLUSTER)/final.gds \
+  $(HANDOFF)/attn_tile.gds=$(HANDOFF_SIGNED_TILE)/final.gds $(HANDOFF)/attn_tile.lef=$(HANDOFF_SIGNED_TILE)/attn_tile.lef \
+  $(HANDOFF)/attn_tile_slow.lib=$(HANDOFF_SIGNED_TILE)/attn_tile_slow.lib \
+  $(HANDOFF)/attn_tile_fast.lib=$(HANDOFF_SIGNED_TILE)/attn_tile_fast.lib
+HANDOFF_SIGNED_1_3 = HANDOFF_SIGNED_REPORT=$(BUILD_DIR)/signoff/cluster_recode/report.json \
+  HANDOFF_SIGNED_CLUSTER=build/cluster_power HANDOFF_SIGNED_TILE=build/tile_power
+HANDOFF_SIGNED_1_2 = HANDOFF_SIGNED_REPORT=$(BUILD_DIR)/signoff/cluster_power/report.json \
+  HANDOFF_SIGNED_CLUSTER=build/cluster_power HANDOFF_SIGNED_TILE=build/tile_power
+
+views-signed:
+	$(PYTHON) scripts/signed_files.py --name views_signed --report $(HANDOFF_SIGNED_REPORT) $(HANDOFF_SIGNED_PAIRS)
+
+# The comparison must fail on a copy of the tile's GDS with one byte of its header changed.
+views-signed-selftest:
+	mkdir -p $(BUILD_DIR)/checks
+	cp $(HANDOFF)/attn_tile.gds $(BUILD_DIR)/checks/changed_tile.gds
+	printf '\001' | dd of=$(BUILD_DIR)/checks/changed_tile.gds bs=1 seek=20 conv=notrunc status=none
+	if $(PYTHON) scripts/signed_files.py --name views_signed_selftest --report $(HANDOFF_SIGNED_REPORT) \
+	  $(BUILD_DIR)/checks/changed_tile.gds=$(HANDOFF_SIGNED_TILE)/final.gds; \
+	then echo "SELFTEST FAIL views_signed passed a changed GDS"; exit 1; \
+	else echo "SELFTEST PASS views_signed failed on a changed GDS"; fi
 
 # The timing views of the hand-off in corner order: each block's clock-to-output falls from the slow view to
 # the fast one, which a view written with several corners loaded would not show. Every view set is tried.
