@@ -9,7 +9,9 @@ row below is a case that failed, with the change that followed (or the
 reason for none) and the test or run that shows it. Rows 1 to 19 come from
 the first review. A second review of the revised plan found rows 20 to 23.
 Row 24 was found by a directed bench case after the first RTL freeze. Rows
-25 to 27 come from the review of release 1.1, below.
+25 to 27 come from the review of release 1.1, rows 28 to 31 from that of
+release 1.2's lane hold budget, and rows 32 and 33 from the change of
+release 1.3, all below.
 The cases and figures are those of the plan, at eight keys per block. The
 trial placement set seven later, inside the range the plan accepts. Bench runs
 are named by their ``+test=`` argument, and ``random`` runs with seeds 1 and 2.
@@ -434,3 +436,46 @@ the terms don't explain lies between -0.9 and +0.8 ps, so lane inputs lose
 none of the 4 to 6 ps that paths inside a block lose flat. Flat timing with the
 1.2 tile passes in both modes at FF and SS and in the functional mode at TT,
 with 1.5 ps of hold at FF (row 30) and 19.8 ps at SS.
+
+Release 1.3
+-----------
+
+Release 1.3 writes the east edge's stage arrays with falling ranges, so that sign-off's ``rtl`` check reads
+them as the synthesis does (run record "Sign-off's rtl check at the cluster top"). The patch was checked
+against release 1.1's RTL by the equivalence proof, the locked bench and a comparison of the two syntheses, and
+release 1.2's flat hold was traced to its path (run record "Flat hold of release 1.2 at FF, and the tile's
+sign-off context").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 32
+     - Sign-off's ``rtl`` check reads ``attn_east_edge``'s rising-range arrays (``q_valid`` to ``o_data`` on
+       ``[0:LAST]``, the feeds on ``[1:LAST]``) packed with element e on bit LAST-e, and pairs 1,094 next
+       states of releases 1.1 and 1.2 with the wrong netlist registers. It is the one module written with
+       rising ranges.
+     - minor
+     - The arrays are declared ``[LAST:0]`` and ``[LAST:1]`` in ``eco/recode.patch``, applied after release
+       1.1's patch to a copy of its own; every element keeps its index, function and latency, one
+       declaration a line. Synthesis of the copy gives release 1.1's netlist unchanged, so the routed top
+       of release 1.2 stays.
+     - ``make recode-equiv`` (and its failing case with two stages swapped), ``recode-netlist-compare``,
+       the locked bench on the copy (``function-recode``), ``rtl`` of ``cluster_recode``
+   * - 33
+     - Release 1.2's notes put its flat hold of +5.1 ps at FF inside a tile, against the tile's own +9.6 ps.
+       The path is at the top, from the port ``west_s_data[41]`` to the west edge register
+       ``gen_west[1].u_west_edge.tile_s_data[9]``; flat timing counts the port budgets from the mean clock
+       arrival of every register, the tiles' included, 7.0 ps earlier at FF than the mean of the top's own
+       registers that the top's sign-off uses (+12.1 ps there).
+     - minor
+     - None in the design: both analyses meet +5 ps, and the worst path inside a tile is +9.60 ps flat and
+       +9.6 ps in the tile's sign-off. The notes of release 1.3 name the path and the cause.
+     - ``make hold-path-report``, run record "Flat hold of release 1.2 at FF, and the tile's sign-off
+       context"
+

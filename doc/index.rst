@@ -21,3 +21,6 @@ Furlong-ATTN is an eight-tile online-softmax attention cluster in ASAP7 at
 * `Release 1.2 <release_1.2.rst>`_ names the commit of the release run, the
   tile laid out again for power under the top of 1.1, its status and the
   hand-off views.
+* `Release 1.3 <release_1.3.rst>`_ names the commit of the release run, the
+  east edge's stage arrays recoded with falling ranges on the layout of 1.2,
+  the flat hold path of 1.2 traced, its status and the hand-off views.

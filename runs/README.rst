@@ -503,3 +503,25 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,779 / 2,812 / 2,928 / 3,670 / 2,928
      - signoff_release_1_2.rst
+   * - Hold path report, release 1.2's layouts at FF
+     - df94dc2, on the run at 639a2f1
+     - cluster_power with tile_power, flat and with the tile's views
+     - the flat worst hold is the port path west_s_data[41] into gen_west[1].u_west_edge.tile_s_data[9], +5.14 ps flat and +12.11 ps with the tile's views, the 6.97 ps being the port budgets' reference register; worst inside a tile +9.60 ps flat, +9.6 ps in the tile's sign-off
+     - --
+     - --
+     - +5.14 flat / +12.11 views
+     - --
+     - --
+     - --
+     - flat_hold_path.rst
+   * - Trial sign-off of cluster_recode on a copy of release 1.2's build
+     - 039767b
+     - cluster_recode
+     - rtl, bench, mutants, coverage, equiv and every layout check pass; levels fails on that copy, whose tile GDS the hand-off had merged again after its sign-off, and record has no row yet
+     - +33.7
+     - 0
+     - +7.3
+     - 0
+     - 0 beyond stock
+     - 2,928
+     - signoff_release_1_3.rst
