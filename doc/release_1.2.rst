@@ -137,6 +137,14 @@ each clock edge), written by ``scripts/liberty_power.py`` from the tile's
 sign-off run. ``make views-1.1`` and ``make views-1.0`` gather the views of
 the earlier releases in their own folders.
 
+In the release run, ``make views`` called each level's final step again,
+and the flow merged the tile's and the top's GDS once more from the same
+DEF: the hand-off's GDS files are not the judged bytes, since the library's
+date in the header differs. The shapes were not compared with the judged
+files, which the merge overwrote; a tile's GDS merged in two runs compares
+equal in KLayout. Found in release 1.3, whose ``make views`` takes the judged
+files and checks their hashes.
+
 Releases 1.0 and 1.1 stay buildable from the same checkout: their RTL,
 patches, layout scripts and sign-off configurations are unchanged, and ``make
 signoff`` builds and signs off all three.
@@ -151,6 +159,9 @@ Still open
 * DRC is checked on the windows that sign-off draws, not on the whole die.
 * IR drop at 85 C is an estimate from the 25 C typical library, and the
   thermal sensor's current is a planning figure.
-* Flat hold at FF is +5.1 ps, 0.1 ps over the target, on a path inside a tile.
+* Flat hold at FF is +5.1 ps, 0.1 ps over the target. These notes first put
+  the path inside a tile; it is at the top's west ports, and the release 1.3
+  notes give the cause (run record "Flat hold of release 1.2 at FF, and the
+  tile's sign-off context").
 * The surviving mutants of the locked bench (``tb/README.rst``).
 * CI runs release 1.2's tile through placement only.
