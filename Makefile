@@ -107,6 +107,8 @@ cluster-floorplan-check: early-cluster
 	  flow/cluster/config.mk
 
 # Releases 1.0 to 1.3 from a clean checkout to GDS, then sign-off and the project's own checks of each
+# Each level is built with its abstract and timing views before its sign-off run, so that the hand-off targets
+# find every file and take the judged GDS as it is.
 # Every step runs even when an earlier one fails, so that one call shows every miss; the call fails at the end.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, which is then committed.
 SIGNOFF_RECORD ?=
@@ -117,13 +119,13 @@ signoff:
 	status=0; \
 	$(MAKE) tile-views || status=1; \
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) cluster-final || status=1; \
+	$(MAKE) cluster-views || status=1; \
 	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) eco-final || status=1; \
+	$(MAKE) eco-views || status=1; \
 	$(SIGNOFF) run signoff/cluster_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) power-tile-views || status=1; \
 	$(SIGNOFF) run signoff/tile_power.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) power-cluster-final || status=1; \
+	$(MAKE) power-cluster-views || status=1; \
 	$(SIGNOFF) run signoff/cluster_power.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
