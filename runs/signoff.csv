@@ -50,6 +50,23 @@ cluster_power,setup_slack_ns,0.033737
 cluster_power,synth_cells,13395
 cluster_power,timed_endpoints,22160
 cluster_power,wire_length_um,170768
+cluster_recode,bench_fold_cycles,64
+cluster_recode,bench_keys_per_block,7
+cluster_recode,bench_macs_per_cycle,112
+cluster_recode,cell_area_um2,2928.35
+cluster_recode,core_area_um2,68137
+cluster_recode,die_area_um2,69374.7
+cluster_recode,excepted_endpoints,1978
+cluster_recode,exceptions,15
+cluster_recode,hold_slack_ns,0.00725
+cluster_recode,mac_rate_margin,0
+cluster_recode,max_delays_ns,12.8888
+cluster_recode,period_ns,0.8888
+cluster_recode,power_mw,114.426
+cluster_recode,setup_slack_ns,0.033737
+cluster_recode,synth_cells,13395
+cluster_recode,timed_endpoints,22160
+cluster_recode,wire_length_um,170768
 tile,bench_fold_cycles,64
 tile,bench_keys_per_block,7
 tile,bench_macs_per_cycle,112
