@@ -16,13 +16,18 @@ its east pins face the next cluster's west pins at the same heights and its
 north and south pins face the memory tiles. The block routes signals on M2 to M7, and M8 and M9 carry its
 power only.
 
-These notes hold for release 1.2 and, where they say so, for 1.0 and 1.1.
+These notes hold for release 1.3 and, where they say so, for 1.0 to 1.2.
 Release 1.1 added two read-only registers and changed the revision in ID, as
 an ECO on the routed layout of 1.0. Release 1.2 keeps that routed top and
 lays the tile out again for power, with the tile's RTL, outline, pins and
-clock pin of 1.0. The abstracts of the cluster and of the tile have the same
-size, pins, pin shapes and layers in all three releases, so the chip swaps
-the views of one release for another without moving anything. A release's
+clock pin of 1.0. Release 1.3 writes the east edge's stage arrays with falling
+ranges in the RTL, which synthesizes to the same netlist, and keeps release
+1.2's layout, netlists, timing views and constraints; its top's parasitics come
+from its own sign-off run and its activity from its own bench run, with the
+same content as 1.2's. The abstracts of the
+cluster and of the tile have the same size, pins, pin shapes and layers in all
+four releases, so the chip swaps the views of one release for another without
+moving anything. A release's
 netlists, timing views, parasitics, constraints and activity replace the old
 ones together, the tile's with the cluster's.
 
@@ -287,7 +292,7 @@ test pins are timed against both clocks, with 200 ps outside the cluster for
 Hand-off views
 ==============
 
-``make views`` builds every level of release 1.2 if needed and gathers what
+``make views`` builds every level of release 1.3 if needed and gathers what
 the chip needs for it in one folder, ``build/handoff``. It also compares the
 abstracts of the cluster and of the tile with those of 1.0 (size, every pin,
 its direction, use, layers and rectangles) and fails on any difference, and
@@ -295,9 +300,15 @@ shows each comparison failing once on a copy with one pin moved by a track.
 The tile's typical view carries the tile's power at the virus: its leakage,
 and its dynamic power as energy at each rising edge of ``clk``, so that a
 chip's power run with ``clk`` at 1.125 GHz gives the tile's 12.13 mW. The
-slow and fast views carry no power. ``make views-1.1`` and ``make views-1.0``
-gather the views of releases 1.1 and 1.0 in ``build/handoff_1.1`` and
-``build/handoff_1.0``. To move from 1.1 to 1.2 the chip swaps the tile's views
+slow and fast views carry no power. ``make views-1.2``, ``make views-1.1`` and
+``make views-1.0`` gather the views of releases 1.2, 1.1 and 1.0 in
+``build/handoff_1.2``, ``build/handoff_1.1`` and ``build/handoff_1.0``. To move
+from 1.2 to 1.3 the chip changes nothing: in the release run the two hand-off
+folders differ only in the date line of the top's three SPEF files and in the
+run times that the manifest gives. Both hand-offs now carry the GDS files that
+sign-off judged, byte for byte (``views-signed``); release 1.2's hand-off from
+its own release run carried GDS files merged again after sign-off, which differ
+from the judged ones in their header's date. To move from 1.1 to 1.2 the chip swaps the tile's views
 and layout and the cluster's GDS, netlist, Liberty views, parasitics and
 activity together; the cluster's abstract and constraints stay. Its ``MANIFEST.rst`` is generated with the
 folder and lists every file with the make target and step that made it and the
@@ -367,7 +378,7 @@ result. It checks that:
 * the activity records every net of the cluster's and the tiles' netlists and
   no other.
 
-For release 1.2, ``make views`` also checks the tile's and the cluster's timing
+For releases 1.2 and 1.3, ``make views`` also checks the tile's and the cluster's timing
 views for corner order (``scripts/liberty_corners.py``): every output's
 clock-to-output must fall by at least 3% from the slow view to the typical and
 from the typical to the fast. Each view is written in a session that loads only
@@ -386,17 +397,19 @@ What was run
 ============
 
 The figures in these notes come from one ``make signoff`` from a clean
-checkout of commit 639a2f1, with ``make views`` at the release commit 4c40b5b
-(run record "Whole sign-off of release 1.2", second run): both levels of
-release 1.0 laid out from RTL, the ECO of release 1.1,
-the tile of release 1.2, the whole sign-off of both tiles and of the three
+checkout of the release commit d10cb05, with ``make views`` after it (run
+record "Whole sign-off of release 1.3"): both levels of release 1.0 laid out
+from RTL, the ECO of release 1.1, the tile of release 1.2, the recoded copy of
+release 1.3 synthesized, the whole sign-off of both tiles and of the four
 clusters, and the project's own checks on each release, then ``make views``.
-Both tiles' sign-off passes. Each cluster's passes every check but ``rtl``,
-which reads the east edges' stage arrays in the wrong order and is kept open
-as a tool fault; the project's own equivalence proof of each final netlist
-against its RTL passes in its place. At release 1.2's cluster the ``frozen``
-check also stands open, since it stops on a top that equals its start byte for
-byte, and a byte-for-byte comparison stands in.
+Both tiles' sign-off passes, and so does release 1.3's cluster
+(``cluster_recode``), every check included. The clusters of releases 1.0 to
+1.2 pass every check but ``rtl``, which reads their east edges' rising-range
+stage arrays in the wrong order and is kept open as a tool fault (the
+project's own equivalence proof of each final netlist against its RTL passes
+in its place); at release 1.2's cluster the ``frozen`` check also stands open,
+since it stops on a top that equals its start byte for byte, and a
+byte-for-byte comparison stands in, for release 1.3 too.
 
 What was not run, or was only sampled:
 
