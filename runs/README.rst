@@ -525,3 +525,25 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 2,928
      - signoff_release_1_3.rst
+   * - make signoff and make views, release 1.3, first run
+     - 9ec010b
+     - tile, cluster, cluster_eco1, tile_power, cluster_power, cluster_recode
+     - cluster_recode and tile_power PASS, tile PASS, the other clusters OPEN on their tool rows; own checks pass; make views and views-1.2 fail views_signed, the top's GDS merged again after its sign-off
+     - +31.0 / +36.4 / +23.1 / +27.5 / +33.7 / +33.7
+     - 0
+     - +6.6 / +7.2 / +7.3 / +9.6 / +7.3 / +7.3
+     - 0
+     - 0 beyond stock
+     - 3,779 / 2,812 / 2,928 / 3,670 / 2,928 / 2,928
+     - signoff_release_1_3.rst
+   * - make signoff and make views, release 1.3, release run from a clean checkout
+     - d10cb05
+     - tile, cluster, cluster_eco1, tile_power, cluster_power, cluster_recode
+     - as the first run, every line equal; views, views-1.2, views-1.1 and views-1.0 exit 0, the hand-off's GDS and tile views equal the judged files
+     - +31.0 / +36.4 / +23.1 / +27.5 / +33.7 / +33.7
+     - 0
+     - +6.6 / +7.2 / +7.3 / +9.6 / +7.3 / +7.3
+     - 0
+     - 0 beyond stock
+     - 3,779 / 2,812 / 2,928 / 3,670 / 2,928 / 2,928
+     - signoff_release_1_3.rst
