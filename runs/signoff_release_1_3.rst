@@ -220,3 +220,11 @@ manifest lists 30 files and names the commit as ``d10cb05-dirty``, the checkout'
 taken the new rows. ``make views-1.2`` passed ``views_signed`` against ``cluster_power``'s run. Compared file by
 file, ``build/handoff`` and ``build/handoff_1.2`` differ only in the date line of the top's three SPEF files and
 in the run times of the manifest; the activity, netlists, constraints, views and GDS files are equal.
+
+CI
+--
+
+``.ci/run`` on clean clones with an empty ``HOME`` (``env -i PATH=$PATH HOME= bash .ci/run``) passed at c974cda
+in 756 s (beside a trial sign-off and the first release run's start), at d10cb05 in 579 s (beside the release
+run) and at 9e182c4 in 464 s, alone. Each ran the locked bench on the recoded copy (``function-recode``) and the
+proof of the recoded RTL with its failing case (``recode-equiv``, ``recode-equiv-selftest``).
