@@ -72,6 +72,10 @@ cells alone.
 First release run, 9ec010b
 --------------------------
 
+A whole run started at c974cda was stopped after 34 minutes, during the sign-off of release 1.0's cluster, when
+the trial showed the tile's GDS merged again after its sign-off; none of its results are used. The run was
+started again from a clean checkout of 9ec010b, which adds the hand-off's check against the judged files.
+
 ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of 9ec010b, on an empty build folder, exited 0
 after 4,965 s (83 minutes), with no other run on the machine::
 
@@ -225,6 +229,6 @@ CI
 --
 
 ``.ci/run`` on clean clones with an empty ``HOME`` (``env -i PATH=$PATH HOME= bash .ci/run``) passed at c974cda
-in 756 s (beside a trial sign-off and the first release run's start), at d10cb05 in 579 s (beside the release
+in 756 s (beside a trial sign-off and the stopped run at c974cda), at d10cb05 in 579 s (beside the release
 run) and at 9e182c4 in 464 s, alone. Each ran the locked bench on the recoded copy (``function-recode``) and the
 proof of the recoded RTL with its failing case (``recode-equiv``, ``recode-equiv-selftest``).
