@@ -72,7 +72,7 @@ cells alone.
 First release run, 9ec010b
 --------------------------
 
-A whole run started at c974cda was stopped after 34 minutes, during the sign-off of release 1.0's cluster, when
+A whole run started at c974cda was stopped after 34 minutes, when
 the trial showed the tile's GDS merged again after its sign-off; none of its results are used. The run was
 started again from a clean checkout of 9ec010b, which adds the hand-off's check against the judged files.
 
