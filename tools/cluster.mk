@@ -6,14 +6,20 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 PYTHON ?= python3
 
-CLUSTER_BUILD = $(BUILD_DIR)/cluster
+# A grade of the top builds in a folder of its own, with its own settings, RTL copy and clock period.
+CLUSTER_NAME ?= cluster
+CLUSTER_CONFIG ?= $(PROJECT_DIR)/flow/cluster/config.mk
+CLUSTER_RTL ?= $(PROJECT_DIR)/rtl
+CLUSTER_SDC_PRE ?=
+CLUSTER_BUILD = $(BUILD_DIR)/$(CLUSTER_NAME)
 CLUSTER_SYNTH = $(CLUSTER_BUILD)/synth
 CLUSTER_NETLIST = $(CLUSTER_SYNTH)/attn_cluster.v
 CLUSTER_RESULTS = $(CLUSTER_BUILD)/results/asap7/cluster/base
-CLUSTER_SOURCES = $(addprefix $(PROJECT_DIR)/rtl/, attn_pkg.sv attn_clock_gate.sv attn_sync.sv attn_reset_sync.sv \
+CLUSTER_SOURCES = $(addprefix $(CLUSTER_RTL)/, attn_pkg.sv attn_clock_gate.sv attn_sync.sv attn_reset_sync.sv \
   attn_normalizer.sv attn_west_edge.sv attn_north_edge.sv attn_south_edge.sv attn_east_edge.sv attn_ahb_slave.sv \
   attn_ctrl_core.sv attn_cluster.sv)
 CLUSTER_SDC = $(PROJECT_DIR)/constraints/cluster.sdc
+CLUSTER_SYNTH_SDC = $(if $(CLUSTER_SDC_PRE),$(CLUSTER_SYNTH)/synth.sdc,$(CLUSTER_SDC))
 
 # Tile views
 # The tiles are hardened blocks, read through their abstract and timing views alone.
@@ -25,9 +31,10 @@ TILE_GDS ?= $(TILE_VIEWS)/final.gds
 
 # Synthesis
 # The tiles are black boxes, known by their slow view.
-$(CLUSTER_NETLIST): $(CLUSTER_SOURCES) $(CLUSTER_SDC) $(PROJECT_DIR)/tools/synth.tcl $(TILE_SLOW_LIB) $(TILE_LEF)
+$(CLUSTER_NETLIST): $(CLUSTER_SOURCES) $(CLUSTER_SDC_PRE) $(CLUSTER_SDC) $(PROJECT_DIR)/tools/synth.tcl $(TILE_SLOW_LIB) $(TILE_LEF)
 	mkdir -p $(CLUSTER_SYNTH)
-	cd $(PROJECT_DIR) && SYNTH_TOP=attn_cluster SYNTH_OUT=$(CLUSTER_SYNTH) SYNTH_SDC=$(CLUSTER_SDC) \
+	$(if $(CLUSTER_SDC_PRE),cat $(CLUSTER_SDC_PRE) $(CLUSTER_SDC) > $(CLUSTER_SYNTH_SDC))
+	cd $(PROJECT_DIR) && SYNTH_TOP=attn_cluster SYNTH_OUT=$(CLUSTER_SYNTH) SYNTH_SDC=$(CLUSTER_SYNTH_SDC) \
 	  SYNTH_SOURCES="$(CLUSTER_SOURCES)" SYNTH_VT="RVT LVT SLVT" SYNTH_THREADS=$(THREADS) \
 	  SYNTH_MACRO_LIBS=$(TILE_SLOW_LIB) SYNTH_MACRO_LEFS=$(TILE_LEF) \
 	  gatesyn tools/synth.tcl > $(CLUSTER_SYNTH).log 2>&1
@@ -40,7 +47,7 @@ cluster-synth: $(CLUSTER_NETLIST)
 # The stock flow runs on the router's own executable and starts from the synthesized netlist, which is put in
 # place of its synthesis results. The -o options keep make from rebuilding those. Every stage reads the wire
 # values and repair settings of cluster_session.tcl.
-CLUSTER_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/cluster/config.mk \
+CLUSTER_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CLUSTER_CONFIG) \
   WORK_HOME=$(CLUSTER_BUILD) FLOW_VARIANT=base OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \
   TILE_LEF=$(abspath $(TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TILE_SLOW_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) \
   TILE_GDS=$(abspath $(TILE_GDS)) LAYER_PARASITICS_FILE=$(PROJECT_DIR)/tools/cluster_session.tcl \
@@ -49,7 +56,7 @@ CLUSTER_LOGS = $(CLUSTER_BUILD)/logs/asap7/cluster/base
 
 # A new netlist, SDC or tile view removes every later stage, because make reads the flow's own results as
 # up to date. The views' checksums tell whether they changed.
-CLUSTER_INPUTS = $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+CLUSTER_INPUTS = $(CLUSTER_NETLIST) $(CLUSTER_SDC_PRE) $(CLUSTER_SDC) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
 $(CLUSTER_RESULTS)/1_2_yosys.v: $(CLUSTER_INPUTS)
 	mkdir -p $(CLUSTER_RESULTS)
@@ -59,7 +66,7 @@ $(CLUSTER_RESULTS)/1_2_yosys.v: $(CLUSTER_INPUTS)
 	else \
 	  rm -f $(CLUSTER_RESULTS)/1_synth.* $(CLUSTER_RESULTS)/[2-9]_* $(CLUSTER_LOGS)/[2-9]_*; \
 	  cp $(CLUSTER_NETLIST) $@; \
-	  cp $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.sdc; \
+	  cat $(CLUSTER_SDC_PRE) $(CLUSTER_SDC) > $(CLUSTER_RESULTS)/1_2_yosys.sdc; \
 	fi
 	mv $(CLUSTER_RESULTS)/inputs.sha256.new $(CLUSTER_RESULTS)/inputs.sha256
 
@@ -126,7 +133,7 @@ cluster-report:
 # rule that ties every register to one clock is off, and crossings and glitches are left to sign-off.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the build folder's real
 # path with its inputs one folder below.
-CLUSTER_EQUIV = $(realpath $(BUILD_DIR))/cluster/equiv
+CLUSTER_EQUIV = $(realpath $(BUILD_DIR))/$(CLUSTER_NAME)/equiv
 CLUSTER_EQUIV_LIBS = $(foreach flavour,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
   $(abspath $(TILE_SLOW_LIB))
@@ -161,7 +168,7 @@ cluster-equiv: $(CLUSTER_NETLIST)
 # Stands in for sign-off's rtl check at the top, which pairs the east edges' stage arrays with the wrong
 # netlist registers. Scan is compared in functional mode: scan_en is held at 0 and scan_out, which the RTL
 # ties low, is left out on both sides. CLUSTER_EQUIV_REWIRE makes a wrong netlist for the self-test.
-CLUSTER_EQUIV_FINAL = $(realpath $(BUILD_DIR))/cluster/equiv_final
+CLUSTER_EQUIV_FINAL = $(realpath $(BUILD_DIR))/$(CLUSTER_NAME)/equiv_final
 CLUSTER_EQUIV_FINAL_NETLIST ?= $(CLUSTER_BUILD)/final.v
 CLUSTER_EQUIV_REWIRE ?=
 CLUSTER_EQUIV_FINAL_SOURCES ?= $(CLUSTER_SOURCES)

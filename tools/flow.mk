@@ -21,12 +21,16 @@ TILE_SOURCES = $(addprefix $(PROJECT_DIR)/rtl/, attn_pkg.sv attn_tile.sv attn_sc
   attn_exp2.sv attn_exp2_table.sv attn_value_array.sv attn_rescale.sv attn_leading_zeros.sv attn_clock_gate.sv \
   thermal_sensor.sv)
 TILE_SDC = $(PROJECT_DIR)/constraints/tile.sdc
+# A grade's clock period is set ahead of the shared SDC, which keeps its own default otherwise.
+TILE_SDC_PRE ?=
+TILE_SYNTH_SDC = $(if $(TILE_SDC_PRE),$(TILE_SYNTH)/synth.sdc,$(TILE_SDC))
 
 # Synthesis
 # All three flavours are read at SS, and the sensor is a black box with its own views.
-$(TILE_NETLIST): $(TILE_SOURCES) $(TILE_SDC) $(PROJECT_DIR)/tools/synth.tcl
+$(TILE_NETLIST): $(TILE_SOURCES) $(TILE_SDC) $(TILE_SDC_PRE) $(PROJECT_DIR)/tools/synth.tcl
 	mkdir -p $(TILE_SYNTH)
-	cd $(PROJECT_DIR) && SYNTH_TOP=attn_tile SYNTH_OUT=$(TILE_SYNTH) SYNTH_SDC=$(TILE_SDC) \
+	$(if $(TILE_SDC_PRE),cat $(TILE_SDC_PRE) $(TILE_SDC) > $(TILE_SYNTH_SDC))
+	cd $(PROJECT_DIR) && SYNTH_TOP=attn_tile SYNTH_OUT=$(TILE_SYNTH) SYNTH_SDC=$(TILE_SYNTH_SDC) \
 	  SYNTH_SOURCES="$(TILE_SOURCES)" SYNTH_VT="RVT LVT SLVT" SYNTH_THREADS=$(THREADS) \
 	  SYNTH_MACRO_LIBS=views/thermal_sensor_ss.lib SYNTH_MACRO_LEFS=views/thermal_sensor.lef \
 	  gatesyn tools/synth.tcl > $(TILE_SYNTH).log 2>&1
@@ -44,9 +48,9 @@ TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
 
 # A new netlist or SDC removes every later stage, because make reads the flow's own results as up to date.
 # The flow reads one SDC file, so a variant's added SDC is appended to the shared one.
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC) $(TILE_SDC_EXTRA)
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC_PRE) $(TILE_SDC) $(TILE_SDC_EXTRA)
 	mkdir -p $(TILE_RESULTS)
-	cat $(TILE_SDC) $(TILE_SDC_EXTRA) > $(TILE_BUILD)/flow.sdc
+	cat $(TILE_SDC_PRE) $(TILE_SDC) $(TILE_SDC_EXTRA) > $(TILE_BUILD)/flow.sdc
 	if cmp -s $(TILE_NETLIST) $@ && cmp -s $(TILE_BUILD)/flow.sdc $(TILE_RESULTS)/1_2_yosys.sdc; then \
 	  touch $@; \
 	else \
@@ -145,7 +149,7 @@ TILE_VIEW_CORNERS = slow typical fast
 TILE_VIEW_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_BUILD)/attn_tile_$(corner).lib)
 
 $(TILE_BUILD)/attn_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
-  $(TILE_VIEW_SDC) $(TILE_SDC) $(TILE_SDC_EXTRA) $(PROJECT_DIR)/flow/tile/views.tcl
+  $(TILE_VIEW_SDC) $(TILE_SDC_PRE) $(TILE_SDC) $(TILE_SDC_EXTRA) $(PROJECT_DIR)/flow/tile/views.tcl
 	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tile/views.tcl VIEW_CORNER=$* VIEW_LIB=$@ \
 	  RUN_LOG_NAME_STEM=views_$* > /dev/null
 
