@@ -317,6 +317,47 @@ $(RECODE_SOURCES)/applied: $(RECODE_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv 
 	done
 	touch $@
 
+# Release 1.4, the 1.2 GHz grade
+# Release 1.3's RTL laid out again at both levels for a core clock of 833.3 ps, each level in a folder of its
+# own with its own settings, so that every earlier release still builds as it was. Every tile target has a
+# twin for the grade, such as tile-1200-place or tile-1200-views.
+TILE_1200_BUILD = $(BUILD_DIR)/tile_1200
+TILE_1200 = TILE_BUILD=$(TILE_1200_BUILD) TILE_CONFIG=$(PROJECT_DIR)/flow/tile_1200/config.mk \
+  TILE_SDC_PRE=$(PROJECT_DIR)/constraints/tile_1200_clock.sdc TILE_SDC_EXTRA=$(PROJECT_DIR)/constraints/tile_power.sdc \
+  TILE_VIEW_SDC=$(PROJECT_DIR)/constraints/tile_1200_views.sdc \
+  TILE_EXTRA_HOOKS_FLOORPLAN="$(PROJECT_DIR)/flow/tile_power/scan_stitch.tcl $(PROJECT_DIR)/flow/tile_power/config.mk" \
+  TILE_EXTRA_HOOKS_CTS=$(PROJECT_DIR)/flow/tile_power/post_cts.tcl TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_1200
+
+tile-1200-%:
+	$(MAKE) tile-$* $(TILE_1200)
+
+# Timing budget of the grade: release 1.3's routed tile, and the cluster flat with it, timed at 833.3 ps on the
+# parasitics of their sign-off runs, with the setup paths under 20 ps in families
+BUDGET_1200 = $(BUILD_DIR)/budget_1200
+
+.PHONY: budget-1200
+budget-1200:
+	mkdir -p $(BUDGET_1200)
+	PATHS_DB=$(POWER_TILE_BUILD)/results/asap7/tile/base/6_final.odb PATHS_SPEF=$(POWER_SIGNOFF)/tile_power/parasitics/SS.spef \
+	  PATHS_SDC=$(PROJECT_DIR)/constraints/tile_1200_func.sdc PATHS_LIBS=$(PROJECT_DIR)/views/thermal_sensor_ss.lib \
+	  PATHS_SLACK_PS=20 FLOW_HOME=$(FLOW_HOME) $(CHECK_TIMER) $(PROJECT_DIR)/scripts/path_families.tcl > $(BUDGET_1200)/tile.log 2>&1
+	FLAT_TOP=attn_cluster FLAT_CORNER=SS FLAT_SDC=$(PROJECT_DIR)/constraints/cluster_1200_func.sdc \
+	  FLAT_NETLISTS="$(RECODE_SIGNOFF)/layout/final.v $(POWER_SIGNOFF)/tile_power/layout/final.v" \
+	  FLAT_TOP_SPEF=$(RECODE_SIGNOFF)/parasitics/SS.spef FLAT_BLOCKS=attn_tile=$(POWER_SIGNOFF)/tile_power/parasitics/SS.spef \
+	  FLAT_LIBS=$(PROJECT_DIR)/views/thermal_sensor_ss.lib PATHS_SLACK_PS=20 FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/path_families.tcl > $(BUDGET_1200)/flat.log 2>&1
+	grep -E '^(worst|FAMILY)' $(BUDGET_1200)/tile.log $(BUDGET_1200)/flat.log
+
+# The grade's top is synthesized from release 1.3's recoded RTL against the grade's tile views and laid out
+# anew. Every top target has a twin for it, such as cluster-1200-place.
+CLUSTER_1200_BUILD = $(BUILD_DIR)/cluster_1200
+CLUSTER_1200 = CLUSTER_NAME=cluster_1200 CLUSTER_CONFIG=$(PROJECT_DIR)/flow/cluster_1200/config.mk \
+  CLUSTER_RTL=$(RECODE_SOURCES)/rtl CLUSTER_SDC_PRE=$(PROJECT_DIR)/constraints/cluster_1200_clock.sdc \
+  TILE_VIEWS=$(TILE_1200_BUILD)
+
+cluster-1200-%: recode-sources
+	$(MAKE) cluster-$* $(CLUSTER_1200)
+
 # Hand-off views for chip integration
 # The cluster's GDS, abstract, netlist, timing views and constraints, the tile's and the sensor's views, the
 # parasitics of the last sign-off runs, the power-virus activity and the IR maps, gathered in one folder with a
