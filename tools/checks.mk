@@ -88,6 +88,8 @@ check-scan-cluster:
 
 # Flat timing and skew
 # Every tile instance gets the tile's own parasitics. The sensor's views stand beside the kit's libraries.
+# The top's constraints of each mode are constraints/CHECK_SDC_PREFIX_MODE.sdc, a grade's with its own prefix.
+CHECK_SDC_PREFIX ?= cluster
 FLAT_SETTINGS = FLAT_TOP=attn_cluster FLAT_NETLISTS="$(CLUSTER_NETLIST_FINAL) $(TILE_NETLIST_FINAL)" \
   FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(CLUSTER_SPEF)) FLAT_BLOCKS=attn_tile=$(subst CORNER,$$corner,$(TILE_SPEF)) \
   FLAT_LIBS=$(PROJECT_DIR)/views/thermal_sensor_$$(echo $$corner | tr A-Z a-z).lib FLAT_CORNER=$$corner
@@ -96,7 +98,7 @@ check-flat-timing:
 	@failed=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    export $(FLAT_SETTINGS) FLAT_MODE=$$mode FLAT_SDC=$(PROJECT_DIR)/constraints/cluster_$$mode.sdc; \
+	    export $(FLAT_SETTINGS) FLAT_MODE=$$mode FLAT_SDC=$(PROJECT_DIR)/constraints/$(CHECK_SDC_PREFIX)_$$mode.sdc; \
 	    $(call timer_check,$(PROJECT_DIR)/scripts/flat_timing.tcl,$(CHECK_BUILD)/flat_timing_$${mode}_$$corner.log,flat_timing_$${mode}); \
 	    [ $$status = 0 ] || failed=1; \
 	  done; \
@@ -106,7 +108,7 @@ check-flat-timing:
 check-skew:
 	@failed=0; \
 	for corner in SS FF; do \
-	  export $(FLAT_SETTINGS) FLAT_SDC=$(PROJECT_DIR)/constraints/cluster_func.sdc; \
+	  export $(FLAT_SETTINGS) FLAT_SDC=$(PROJECT_DIR)/constraints/$(CHECK_SDC_PREFIX)_func.sdc; \
 	  $(call timer_check,$(PROJECT_DIR)/scripts/check_skew.tcl,$(CHECK_BUILD)/clock_skew_$$corner.log,clock_skew); \
 	  [ $$status = 0 ] || failed=1; \
 	done; \
@@ -120,7 +122,7 @@ HOLD_BUDGET_PS ?= 40
 check-hold-budget:
 	@failed=0; \
 	for corner in FF SS; do \
-	  export $(FLAT_SETTINGS) FLAT_SDC=$(PROJECT_DIR)/constraints/cluster_func.sdc HOLD_BUDGET_PS=$(HOLD_BUDGET_PS); \
+	  export $(FLAT_SETTINGS) FLAT_SDC=$(PROJECT_DIR)/constraints/$(CHECK_SDC_PREFIX)_func.sdc HOLD_BUDGET_PS=$(HOLD_BUDGET_PS); \
 	  $(call timer_check,$(PROJECT_DIR)/scripts/hold_budget.tcl,$(CHECK_BUILD)/hold_budget_$$corner.log,hold_budget); \
 	  [ $$status = 0 ] || failed=1; \
 	done; \
