@@ -22,10 +22,10 @@ test: ci
 
 # The testbench runs of each release and the layout steps go side by side, each group in order.
 ci: model-test check-selftest
-	$(MAKE) -j 4 --output-sync=recurse ci-function ci-function-eco ci-layout ci-power
+	$(MAKE) -j 5 --output-sync=recurse ci-function ci-function-eco ci-layout ci-power ci-1200
 	@echo "CI: every step passed"
 
-.PHONY: ci-function ci-function-eco ci-layout ci-power
+.PHONY: ci-function ci-function-eco ci-layout ci-power ci-1200
 ci-function:
 	$(MAKE) -j 1 function-tile function-cluster
 
@@ -43,6 +43,11 @@ ci-layout:
 ci-power:
 	$(MAKE) -j 1 power-tile-place power-tile-placed-check power-floorplan-check power-tile-scan-placed \
 	  power-tile-equiv-placed power-early-tile
+
+# The 1.2 GHz grade's tile through placement, with its early sign-off, floorplan, scan and equivalence checks
+ci-1200:
+	$(MAKE) -j 1 tile-1200-place tile-1200-placed-check tile-1200-floorplan-check tile-1200-scan-placed \
+	  tile-1200-equiv-placed early-tile-1200
 
 # Reference model
 model-test:
@@ -242,6 +247,38 @@ checks-recode: recode-sources eco-sources
 	done; \
 	exit $$status
 
+# Figures of the grade: both levels' final layouts
+.PHONY: figures-1200
+figures-1200:
+	PICTURE_DEF=$(TILE_1200_BUILD)/final.def PICTURE_PNG=$(PROJECT_DIR)/doc/figures/tile_1200_final.png \
+	  PICTURE_RESOLUTION=0.12 PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(PROJECT_DIR)/flow/tile/picture.tcl > $(TILE_1200_BUILD)/picture.log 2>&1
+	$(MAKE) cluster-1200-picture CLUSTER_PICTURE=final CLUSTER_PICTURE_WIDTH=1200
+	cp $(CLUSTER_1200_BUILD)/final.png $(PROJECT_DIR)/doc/figures/cluster_1200_final.png
+
+# The project's own checks on the 1.2 GHz grade: the same scripts on both levels' final netlists, layouts and
+# parasitics from their sign-off runs, with the grade's constraints and release 1.2's lane hold budget, and the
+# top's final netlist proved equal to the recoded RTL, with its failing case
+GRADE_SIGNOFF_TILE ?= $(BUILD_DIR)/signoff/tile_1200
+GRADE_SIGNOFF_CLUSTER ?= $(BUILD_DIR)/signoff/cluster_1200
+GRADE_CHECK_SETTINGS = CHECK_BUILD=$(BUILD_DIR)/checks_1200 HOLD_BUDGET_PS=-12 CHECK_SDC_PREFIX=cluster_1200 \
+  TILE_DESIGN=$(GRADE_SIGNOFF_TILE)/layout/final.def TILE_NETLIST_FINAL=$(GRADE_SIGNOFF_TILE)/layout/final.v \
+  TILE_SPEF=$(GRADE_SIGNOFF_TILE)/parasitics/CORNER.spef TILE_LEF=$(TILE_1200_BUILD)/attn_tile.lef \
+  CLUSTER_DESIGN=$(GRADE_SIGNOFF_CLUSTER)/layout/final.def CLUSTER_NETLIST_FINAL=$(GRADE_SIGNOFF_CLUSTER)/layout/final.v \
+  CLUSTER_SPEF=$(GRADE_SIGNOFF_CLUSTER)/parasitics/CORNER.spef \
+  FOURSTATE_SOURCES="$(GRADE_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv, \
+    $(patsubst $(PROJECT_DIR)/rtl/%,$(GRADE_SOURCES)/rtl/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv)))"
+
+.PHONY: checks-1200
+checks-1200: grade-sources
+	status=0; \
+	$(MAKE) -k check-fourstate check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(GRADE_CHECK_SETTINGS) || status=1; \
+	for step in cluster-1200-equiv-final cluster-1200-equiv-final-selftest; do \
+	  $(MAKE) $$step || status=1; \
+	done; \
+	exit $$status
+
 # Release 1.1
 # The RTL and bench of release 1.0 stay as they are, so that make rebuilds 1.0. Release 1.1 is a patch of
 # both in eco/, applied to a copy in the build folder, which designs/cluster_eco1.json names.
@@ -291,7 +328,13 @@ power-figures:
 	  PICTURE_RESOLUTION=0.12 PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(PROJECT_DIR)/flow/tile/picture.tcl > $(POWER_TILE_BUILD)/picture.log 2>&1
 
-.PHONY: power-floorplan-check power-early-tile
+.PHONY: power-floorplan-check power-early-tile tile-1200-floorplan-check early-tile-1200
+tile-1200-floorplan-check:
+	$(MAKE) floorplan-check $(TILE_1200)
+
+early-tile-1200: tile-1200-place grade-sources
+	$(SIGNOFF) run signoff/tile_1200.toml --early $(TILE_1200_BUILD)/placed.def
+
 power-floorplan-check:
 	$(MAKE) floorplan-check $(POWER_TILE)
 
@@ -330,6 +373,23 @@ TILE_1200 = TILE_BUILD=$(TILE_1200_BUILD) TILE_CONFIG=$(PROJECT_DIR)/flow/tile_1
 
 tile-1200-%:
 	$(MAKE) tile-$* $(TILE_1200)
+
+# The grade's sources: release 1.3's copy, with the bench's patch for the grade's clock ratio where there is one
+GRADE_BUILD = $(BUILD_DIR)/grade
+GRADE_SOURCES = $(GRADE_BUILD)/src
+GRADE_PATCHES = $(RECODE_PATCHES) $(wildcard $(PROJECT_DIR)/eco/tb_1200.patch)
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SOURCES)/applied
+
+$(GRADE_SOURCES)/applied: $(GRADE_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv)
+	rm -rf $(GRADE_SOURCES)
+	mkdir -p $(GRADE_SOURCES)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(GRADE_SOURCES)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SOURCES) -p1 --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	done
+	touch $@
 
 # Timing budget of the grade: release 1.3's routed tile, and the cluster flat with it, timed at 833.3 ps on the
 # parasitics of their sign-off runs, with the setup paths under 20 ps in families

@@ -16,7 +16,7 @@ sdc = ["constraints/cluster_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cluster_shift.sdc"]
+sdc = ["constraints/cluster_1200_shift.sdc"]
 
 [[macro]]
 name = "attn_tile"
