@@ -266,11 +266,11 @@ GRADE_CHECK_SETTINGS = CHECK_BUILD=$(BUILD_DIR)/checks_1200 HOLD_BUDGET_PS=-12 C
   TILE_SPEF=$(GRADE_SIGNOFF_TILE)/parasitics/CORNER.spef TILE_LEF=$(TILE_1200_BUILD)/attn_tile.lef \
   CLUSTER_DESIGN=$(GRADE_SIGNOFF_CLUSTER)/layout/final.def CLUSTER_NETLIST_FINAL=$(GRADE_SIGNOFF_CLUSTER)/layout/final.v \
   CLUSTER_SPEF=$(GRADE_SIGNOFF_CLUSTER)/parasitics/CORNER.spef \
-  FOURSTATE_SOURCES="$(GRADE_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv, \
-    $(patsubst $(PROJECT_DIR)/rtl/%,$(GRADE_SOURCES)/rtl/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv)))"
+  FOURSTATE_SOURCES="$(RECODE_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv, \
+    $(patsubst $(PROJECT_DIR)/rtl/%,$(RECODE_SOURCES)/rtl/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv)))"
 
 .PHONY: checks-1200
-checks-1200: grade-sources
+checks-1200: recode-sources
 	status=0; \
 	$(MAKE) -k check-fourstate check-slvt check-scan check-flat-timing check-skew check-hold-budget \
 	  $(GRADE_CHECK_SETTINGS) || status=1; \
@@ -332,7 +332,7 @@ power-figures:
 tile-1200-floorplan-check:
 	$(MAKE) floorplan-check $(TILE_1200)
 
-early-tile-1200: tile-1200-place grade-sources
+early-tile-1200: tile-1200-place recode-sources
 	$(SIGNOFF) run signoff/tile_1200.toml --early $(TILE_1200_BUILD)/placed.def
 
 power-floorplan-check:
@@ -373,23 +373,6 @@ TILE_1200 = TILE_BUILD=$(TILE_1200_BUILD) TILE_CONFIG=$(PROJECT_DIR)/flow/tile_1
 
 tile-1200-%:
 	$(MAKE) tile-$* $(TILE_1200)
-
-# The grade's sources: release 1.3's copy, with the bench's patch for the grade's clock ratio where there is one
-GRADE_BUILD = $(BUILD_DIR)/grade
-GRADE_SOURCES = $(GRADE_BUILD)/src
-GRADE_PATCHES = $(RECODE_PATCHES) $(wildcard $(PROJECT_DIR)/eco/tb_1200.patch)
-
-.PHONY: grade-sources
-grade-sources: $(GRADE_SOURCES)/applied
-
-$(GRADE_SOURCES)/applied: $(GRADE_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv)
-	rm -rf $(GRADE_SOURCES)
-	mkdir -p $(GRADE_SOURCES)
-	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(GRADE_SOURCES)/
-	for patch in $(GRADE_PATCHES); do \
-	  patch -d $(GRADE_SOURCES) -p1 --no-backup-if-mismatch --batch < $$patch || exit 1; \
-	done
-	touch $@
 
 # Timing budget of the grade: release 1.3's routed tile, and the cluster flat with it, timed at 833.3 ps on the
 # parasitics of their sign-off runs, with the setup paths under 20 ps in families

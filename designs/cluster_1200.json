@@ -1,27 +1,27 @@
 {
  "top": "attn_cluster",
  "files": [
-  "build/grade/src/rtl/attn_pkg.sv",
-  "build/grade/src/rtl/attn_clock_gate.sv",
-  "build/grade/src/rtl/attn_leading_zeros.sv",
-  "build/grade/src/rtl/attn_exp2_table.sv",
-  "build/grade/src/rtl/attn_exp2.sv",
-  "build/grade/src/rtl/attn_score_array.sv",
-  "build/grade/src/rtl/attn_softmax.sv",
-  "build/grade/src/rtl/attn_value_array.sv",
-  "build/grade/src/rtl/attn_rescale.sv",
-  "build/grade/src/rtl/thermal_sensor.sv",
-  "build/grade/src/rtl/attn_tile.sv",
-  "build/grade/src/rtl/attn_sync.sv",
-  "build/grade/src/rtl/attn_reset_sync.sv",
-  "build/grade/src/rtl/attn_normalizer.sv",
-  "build/grade/src/rtl/attn_west_edge.sv",
-  "build/grade/src/rtl/attn_north_edge.sv",
-  "build/grade/src/rtl/attn_south_edge.sv",
-  "build/grade/src/rtl/attn_east_edge.sv",
-  "build/grade/src/rtl/attn_ahb_slave.sv",
-  "build/grade/src/rtl/attn_ctrl_core.sv",
-  "build/grade/src/rtl/attn_cluster.sv"
+  "build/recode/src/rtl/attn_pkg.sv",
+  "build/recode/src/rtl/attn_clock_gate.sv",
+  "build/recode/src/rtl/attn_leading_zeros.sv",
+  "build/recode/src/rtl/attn_exp2_table.sv",
+  "build/recode/src/rtl/attn_exp2.sv",
+  "build/recode/src/rtl/attn_score_array.sv",
+  "build/recode/src/rtl/attn_softmax.sv",
+  "build/recode/src/rtl/attn_value_array.sv",
+  "build/recode/src/rtl/attn_rescale.sv",
+  "build/recode/src/rtl/thermal_sensor.sv",
+  "build/recode/src/rtl/attn_tile.sv",
+  "build/recode/src/rtl/attn_sync.sv",
+  "build/recode/src/rtl/attn_reset_sync.sv",
+  "build/recode/src/rtl/attn_normalizer.sv",
+  "build/recode/src/rtl/attn_west_edge.sv",
+  "build/recode/src/rtl/attn_north_edge.sv",
+  "build/recode/src/rtl/attn_south_edge.sv",
+  "build/recode/src/rtl/attn_east_edge.sv",
+  "build/recode/src/rtl/attn_ahb_slave.sv",
+  "build/recode/src/rtl/attn_ctrl_core.sv",
+  "build/recode/src/rtl/attn_cluster.sv"
  ],
  "inc": [],
  "clocks": [
@@ -51,8 +51,8 @@
  "bench": {
   "top": "attn_cluster_tb",
   "files": [
-   "build/grade/src/tb/attn_ref_pkg.sv",
-   "build/grade/src/tb/attn_cluster_tb.sv"
+   "build/recode/src/tb/attn_ref_pkg.sv",
+   "build/recode/src/tb/attn_cluster_tb.sv"
   ],
   "inc": [],
   "data": [
