@@ -68,10 +68,13 @@ handoff-files:
 	exit $$status
 
 # Constraints of each mode, written out on the final netlist so that they name no file
+# A grade's top takes its own constraints by their prefix.
+HANDOFF_SDC_PREFIX ?= cluster
+
 handoff-sdc:
 	@status=0; \
 	for mode in func shift; do \
-	  export HANDOFF_CHECK=write_sdc_$$mode HANDOFF_MODE_SDC=$(PROJECT_DIR)/constraints/cluster_$$mode.sdc \
+	  export HANDOFF_CHECK=write_sdc_$$mode HANDOFF_MODE_SDC=$(PROJECT_DIR)/constraints/$(HANDOFF_SDC_PREFIX)_$$mode.sdc \
 	    HANDOFF_SDC=$(HANDOFF)/attn_cluster_$$mode.sdc HANDOFF_NETLIST=$(HANDOFF)/attn_cluster.v \
 	    HANDOFF_TILE_LIB=$(HANDOFF)/attn_tile_slow.lib HANDOFF_SENSOR_LIB=$(HANDOFF)/thermal_sensor_ss.lib; \
 	  $(call handoff_session,write_sdc_$$mode,flow/handoff/write_sdc.tcl,$(HANDOFF_ALLOW_TIMING)); \
