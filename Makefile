@@ -111,7 +111,7 @@ cluster-floorplan-check: early-cluster
 	$(PYTHON) scripts/check_cluster_floorplan.py $(BUILD_DIR)/cluster/placed.def $(TILE_BUILD)/attn_tile.lef \
 	  flow/cluster/config.mk
 
-# Releases 1.0 to 1.3 from a clean checkout to GDS, then sign-off and the project's own checks of each
+# Releases 1.0 to 1.4 from a clean checkout to GDS, then sign-off and the project's own checks of each
 # Each level is built with its abstract and timing views before its sign-off run, so that the hand-off targets
 # find every file and take the judged GDS as it is.
 # Every step runs even when an earlier one fails, so that one call shows every miss; the call fails at the end.
@@ -139,6 +139,11 @@ signoff:
 	$(MAKE) recode-synth || status=1; \
 	$(SIGNOFF) run signoff/cluster_recode.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks-recode || status=1; \
+	$(MAKE) tile-1200-views || status=1; \
+	$(SIGNOFF) run signoff/tile_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) cluster-1200-views || status=1; \
+	$(SIGNOFF) run signoff/cluster_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k checks-1200 || status=1; \
 	exit $$status
 
 # The project's own checks on release 1.1: the same scripts on the ECO's final netlist, layout and parasitics,
@@ -247,9 +252,13 @@ checks-recode: recode-sources eco-sources
 	done; \
 	exit $$status
 
-# Figures of the grade: both levels' final layouts
+# Figures of the grade: both levels' final layouts, and their IR drop at the power virus from their sign-off runs
 .PHONY: figures-1200
 figures-1200:
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/tile_1200/ir doc/figures/tile_1200_ir.png \
+	  --title "Tile of the 1.2 GHz grade at the power virus, TT"
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/cluster_1200/ir doc/figures/cluster_1200_ir.png \
+	  --title "Cluster of the 1.2 GHz grade at the power virus, TT"
 	PICTURE_DEF=$(TILE_1200_BUILD)/final.def PICTURE_PNG=$(PROJECT_DIR)/doc/figures/tile_1200_final.png \
 	  PICTURE_RESOLUTION=0.12 PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(PROJECT_DIR)/flow/tile/picture.tcl > $(TILE_1200_BUILD)/picture.log 2>&1
@@ -451,8 +460,10 @@ views-1.2: have-tile-views have-cluster-views have-power-tile-views have-power-c
 	done; \
 	exit $$status
 
+HANDOFF_POWER_REPORT ?= $(BUILD_DIR)/signoff/tile_power/report.json
+
 handoff-tile-power:
-	$(PYTHON) scripts/liberty_power.py $(HANDOFF)/attn_tile_typical.lib $(BUILD_DIR)/signoff/tile_power/report.json \
+	$(PYTHON) scripts/liberty_power.py $(HANDOFF)/attn_tile_typical.lib $(HANDOFF_POWER_REPORT) \
 	  $(HANDOFF)/attn_tile_typical.lib.power
 	mv $(HANDOFF)/attn_tile_typical.lib.power $(HANDOFF)/attn_tile_typical.lib
 
@@ -472,6 +483,28 @@ views-1.0: have-tile-views have-cluster-views
 	done; \
 	exit $$status
 
+# Release 1.4, the 1.2 GHz grade, in a folder of its own: the grade's layouts, netlists, timing views and
+# constraints, parasitics and IR maps from its sign-off runs, and the power-virus activity of the recoded copy's
+# bench on its final netlists. Its abstracts must equal those of 1.0 at both levels, so that either grade fits
+# the same slot.
+HANDOFF_1200 = HANDOFF=$(BUILD_DIR)/handoff_1200 HANDOFF_WORK=$(BUILD_DIR)/handoff_1200_work \
+  HANDOFF_CLUSTER=$(CLUSTER_1200_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_1200 \
+  HANDOFF_TILE=$(TILE_1200_BUILD) HANDOFF_TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_1200 HANDOFF_SOURCES=$(RECODE_SOURCES) \
+  HANDOFF_SDC_PREFIX=cluster_1200 HANDOFF_POWER_REPORT=$(BUILD_DIR)/signoff/tile_1200/report.json \
+  HANDOFF_FIGURES="$(addprefix $(PROJECT_DIR)/doc/figures/,tile_1200_ir.png cluster_1200_ir.png)" \
+  PINS_CLUSTER_LEF=$(CLUSTER_1200_BUILD)/attn_cluster.lef PINS_TILE_LEF=$(TILE_1200_BUILD)/attn_tile.lef \
+  HANDOFF_SIGNED_REPORT=$(BUILD_DIR)/signoff/cluster_1200/report.json HANDOFF_SIGNED_CLUSTER=build/cluster_1200 \
+  HANDOFF_SIGNED_TILE=build/tile_1200
+
+.PHONY: views-1200
+views-1200: have-tile-views have-cluster-views have-tile-1200-views have-cluster-1200-views recode-sources
+	status=0; \
+	for step in handoff-files handoff-tile-power handoff-sdc handoff-activity views-check views-pins views-pins-selftest \
+	  views-corners views-corners-selftest views-signed views-signed-selftest; do \
+	  $(MAKE) $$step $(HANDOFF_1200) || status=1; \
+	done; \
+	exit $$status
+
 # The levels that the hand-off gathers, built only where a file is missing
 # The flow merges a level's GDS again on every call of its final step, and the new file, equal in its shapes,
 # differs from the one that sign-off judged in the date in its header. So the hand-off targets build a level
@@ -483,9 +516,15 @@ HAVE_FILES_power-tile-views = $(addprefix $(POWER_TILE_BUILD)/,final.gds final.v
 HAVE_FILES_power-cluster-views = $(addprefix $(POWER_CLUSTER_BUILD)/,final.gds final.v attn_cluster.lef) \
   $(POWER_CLUSTER_VIEW_LIBS)
 HAVE_FILES_eco-views = $(addprefix $(ECO_BUILD)/,final.gds final.v attn_cluster.lef) $(ECO_VIEW_LIBS)
+HAVE_FILES_tile-1200-views = $(addprefix $(TILE_1200_BUILD)/,final.gds final.v attn_tile.lef \
+  attn_tile_slow.lib attn_tile_typical.lib attn_tile_fast.lib)
+HAVE_FILES_cluster-1200-views = $(addprefix $(CLUSTER_1200_BUILD)/,final.gds final.v attn_cluster.lef \
+  attn_cluster_slow.lib attn_cluster_typical.lib attn_cluster_fast.lib)
 
-.PHONY: have-tile-views have-cluster-views have-power-tile-views have-power-cluster-views have-eco-views
-have-tile-views have-cluster-views have-power-tile-views have-power-cluster-views have-eco-views:
+.PHONY: have-tile-views have-cluster-views have-power-tile-views have-power-cluster-views have-eco-views \
+  have-tile-1200-views have-cluster-1200-views
+have-tile-views have-cluster-views have-power-tile-views have-power-cluster-views have-eco-views \
+  have-tile-1200-views have-cluster-1200-views:
 	@missing=0; for file in $(HAVE_FILES_$(@:have-%=%)); do [ -f $$file ] || missing=1; done; \
 	if [ $$missing = 1 ]; then $(MAKE) $(@:have-%=%); else echo "$(@:have-%=%): every file present, taken as built"; fi
 
@@ -534,19 +573,21 @@ views-corners-selftest:
 	then echo "SELFTEST FAIL views_corners passed a fast view with the slow delays"; exit 1; \
 	else echo "SELFTEST PASS views_corners failed on a fast view with the slow delays"; fi
 
-# The abstracts of release 1.2 against those of release 1.0, the top's and the tile's
+# The abstracts of release 1.2, or of another release, against those of release 1.0, the top's and the tile's
+PINS_CLUSTER_LEF ?= $(POWER_CLUSTER_BUILD)/attn_cluster.lef
+PINS_TILE_LEF ?= $(POWER_TILE_BUILD)/attn_tile.lef
+
 views-pins:
 	status=0; \
-	$(PYTHON) scripts/compare_pins.py $(CLUSTER_BUILD)/attn_cluster.lef $(POWER_CLUSTER_BUILD)/attn_cluster.lef || status=1; \
-	$(PYTHON) scripts/compare_pins.py $(TILE_BUILD)/attn_tile.lef $(POWER_TILE_BUILD)/attn_tile.lef || status=1; \
+	$(PYTHON) scripts/compare_pins.py $(CLUSTER_BUILD)/attn_cluster.lef $(PINS_CLUSTER_LEF) || status=1; \
+	$(PYTHON) scripts/compare_pins.py $(TILE_BUILD)/attn_tile.lef $(PINS_TILE_LEF) || status=1; \
 	exit $$status
 
 # The comparison must fail on an abstract with one pin shape moved by a track, at either level.
 views-pins-selftest:
 	mkdir -p $(BUILD_DIR)/checks
 	status=0; \
-	for pair in $(CLUSTER_BUILD)/attn_cluster.lef:$(POWER_CLUSTER_BUILD)/attn_cluster.lef \
-	  $(TILE_BUILD)/attn_tile.lef:$(POWER_TILE_BUILD)/attn_tile.lef; do \
+	for pair in $(CLUSTER_BUILD)/attn_cluster.lef:$(PINS_CLUSTER_LEF) $(TILE_BUILD)/attn_tile.lef:$(PINS_TILE_LEF); do \
 	  moved=$(BUILD_DIR)/checks/moved_pin_$$(basename $${pair##*:}); \
 	  if [ ! -f $${pair%%:*} ] || [ ! -f $${pair##*:} ]; then echo "SELFTEST FAIL no abstract $${pair}"; status=1; continue; fi; \
 	  awk '!done && /^ *RECT/ { $$2 = $$2 + 0.036; done = 1 } { print }' $${pair##*:} > $$moved; \

@@ -10,8 +10,8 @@ reason for none) and the test or run that shows it. Rows 1 to 19 come from
 the first review. A second review of the revised plan found rows 20 to 23.
 Row 24 was found by a directed bench case after the first RTL freeze. Rows
 25 to 27 come from the review of release 1.1, rows 28 to 31 from that of
-release 1.2's lane hold budget, and rows 32 and 33 from the change of
-release 1.3, all below.
+release 1.2's lane hold budget, rows 32 and 33 from the change of
+release 1.3, and rows 34 to 36 from the review of the 1.2 GHz grade, all below.
 The cases and figures are those of the plan, at eight keys per block. The
 trial placement set seven later, inside the range the plan accepts. Bench runs
 are named by their ``+test=`` argument, and ``random`` runs with seeds 1 and 2.
@@ -479,3 +479,44 @@ sign-off context").
      - ``make hold-path-report``, run record "Flat hold of release 1.2 at FF, and the tile's sign-off
        context"
 
+The 1.2 GHz grade
+-----------------
+
+The grade lays release 1.3 out again for a core clock of 833.3 ps. Its plan was reviewed against the budgets,
+the outline and the power and IR shares before layout (run record "The 1.2 GHz grade: budget and layouts").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 34
+     - With the same netlist the tile's lane outputs would sit near -28 ps. If the output and input budgets of
+       a tile-to-tile link both kept their 1.125 GHz values, the link would need 861.8 ps of the 806.3 ps
+       that the period leaves after uncertainty.
+     - serious
+     - The output delay is the period less the 160 ps launch budget and the input delay stays 190 ps, so the
+       55.5 ps is lost once, at the receiving tile's first stage. The grade's tile constraints set the period
+       ahead of the shared ones (``constraints/tile_1200_clock.sdc``), and sign-off's output budget of the
+       lanes is 673.3 ps. With release 1.3's tile the lane outputs keep +2.8 to +19.3 ps at 833.3 ps.
+     - ``make budget-1200``, the tile's sign-off, flat timing of the grade across the tile pins
+       (``checks-1200``)
+   * - 35
+     - The outline is fixed, and 1% more cell area is 0.58 points more utilization, so timing recovered by
+       upsizing and buffering could pass the floorplan check's 60%.
+     - serious
+     - Vt and placement come before sizing. The trial synthesis at 833.3 ps was counted first: 25,548 cells
+       and 3,617.1 um2, 58.8% of the L-shape. The placed tile is at 59.1%.
+     - Trial synthesis (``tile-1200-synth``), ``tile-1200-floorplan-check`` in CI
+   * - 36
+     - Power is scaled by the clock alone, while more SLVT adds leakage, and the drop grows with the current on
+       an unchanged grid.
+     - minor
+     - The goals stay as bars (13.38 mW per tile, 125.6 mW per cluster). The first routed tile's drop was
+       checked before the top: 0.336% at 13.05 mW, under the 0.469% that release 1.2's drop scaled by the power
+       would give.
+     - The tile's power and IR at its first route, both levels' sign-off

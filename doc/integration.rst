@@ -31,6 +31,17 @@ moving anything. A release's
 netlists, timing views, parasitics, constraints and activity replace the old
 ones together, the tile's with the cluster's.
 
+The cluster also comes in a 1.2 GHz grade (release 1.4), for dies whose torus
+runs faster at the same voltage. It is release 1.3's RTL and cycle behaviour,
+laid out again at both levels for ``clk`` at 833.3 ps. To the chip the two
+grades differ only in the core clock's period and in the timing views that go
+with it: the Liberty views, the constraints, the parasitics and the activity.
+The abstracts of both levels of the grade equal those of 1.0 in size, pins,
+shapes and layers (``views-pins`` in ``make views-1200``), and the bumps, the
+port budgets, the latencies and the register map are the same, so either grade
+goes into the same slot unchanged. The grade's GDS and netlists are its own
+layout and replace release 1.3's together with its views.
+
 
 Pins
 ====
@@ -138,7 +149,7 @@ Clocks and resets
      - Period
      - Use
    * - ``clk``
-     - 888.8 ps
+     - 888.8 ps, 833.3 ps in the 1.2 GHz grade
      - Core clock of the tiles, the edges and the core-side registers.
    * - ``hclk``
      - 2.0 ns
@@ -291,6 +302,11 @@ test pins are timed against both clocks, with 200 ps outside the cluster for
 
 Hand-off views
 ==============
+
+``make views-1200`` gathers the 1.2 GHz grade's hand-off in
+``build/handoff_1200`` in the same way, with the same checks, from the grade's
+own layouts and sign-off runs. Its typical tile view carries the grade's tile
+power, for ``clk`` at 1.2 GHz.
 
 ``make views`` builds every level of release 1.3 if needed and gathers what
 the chip needs for it in one folder, ``build/handoff``. It also compares the

@@ -1191,6 +1191,27 @@ The crossings between ``clk`` and ``hclk`` are bounded to one ``clk`` period.
 The holding registers are stable for at least two cycles of the receiving
 clock before the synchronized ``req`` or ``ack`` lets them be read.
 
+The 1.2 GHz grade
+-----------------
+
+A second grade of the cluster runs ``clk`` at 833.3 ps (1.2 GHz) at the same
+corner and uncertainties, for dies whose torus runs faster at the same
+voltage. It is release 1.3's RTL, ports and cycle behaviour laid out again at
+both levels, in the same outline, notch, pins, channels and grid, so that
+either grade fits the same slot. ``hclk`` stays at 2.0 ns and the shift mode
+at 10 ns. The crossings are then bounded to 833.3 ps.
+
+The port budgets are absolute, because the neighbouring cluster and the
+memory tile take as long at either clock. Each port path therefore loses the
+whole 55.5 ps and keeps 451.3 ps on the west and east streams and 361.3 ps on
+the north and south streams. Inside the cluster a lane output keeps its
+160 ps launch budget, since its output delay is the period less that budget,
+and a lane input keeps its 190 ps of launch and channel. The 55.5 ps is lost
+once on each tile-to-tile link, in the receiving tile's first stage (the
+rescale's first stage for the o and l words). Power and IR keep their
+shares, with the power goals scaled by the clock to 13.38 mW per tile and
+125.6 mW per cluster.
+
 
 Test
 ====
