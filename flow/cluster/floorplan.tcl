@@ -80,6 +80,12 @@ foreach strip {west east} {
   set depth [expr {$strip_area($strip) / $utilization / ($die_height - 2 * $margin_y)}]
   set size($strip) [snap_up [expr {max($least($strip), $margin_x + $halo_x + $depth)}] $track_x]
 }
+
+# A grade of the cluster keeps release 1.0's outline, so its strips can be given outright.
+if {[info exists ::env(CLUSTER_STRIPS)] && $::env(CLUSTER_STRIPS) ne ""} {
+  lassign $::env(CLUSTER_STRIPS) size(west) size(east) size(north) size(south)
+  set die_height [expr {$size(south) + $grid_height + $size(north)}]
+}
 set die_width [expr {$size(west) + $grid_width + $size(east)}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
