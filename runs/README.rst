@@ -547,3 +547,80 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,779 / 2,812 / 2,928 / 3,670 / 2,928 / 2,928
      - signoff_release_1_3.rst
+   * - Release 1.3 timed at 833.3 ps (budget of the 1.2 GHz grade)
+     - d501c6c
+     - tile, cluster flat
+     - release 1.3's routed layouts with the grade's constraints
+     - -23.2
+     - --
+     - --
+     - --
+     - --
+     - 3,669
+     - grade_1200.rst
+   * - Trial synthesis at 833.3 ps
+     - d501c6c
+     - tile, top
+     - synthesis; the tile's netlist proved equal to its RTL
+     - -156.7 (ideal clocks, tile)
+     - --
+     - --
+     - --
+     - --
+     - 3,617 (tile)
+     - grade_1200.rst
+   * - Tile of the 1.2 GHz grade, first layout, whole sign-off
+     - d501c6c
+     - tile_1200
+     - GDS; every check passes but those that ran release 1.0's bench (test=registers fails its own schedule guard at 0.8333 ns), which the grade then left for release 1.3's
+     - +26.6
+     - 0
+     - +7.5
+     - 0
+     - 0 beyond stock
+     - 3,713
+     - grade_1200.rst
+   * - Top of the 1.2 GHz grade, A, release 1.0's settings
+     - d501c6c
+     - cluster_1200
+     - GDS; slack and electrical pass, setup under the grade's 20 ps goal
+     - +17.7
+     - 0
+     - +7.2
+     - --
+     - --
+     - --
+     - grade_1200.rst
+   * - Top of the 1.2 GHz grade, B, repair aiming at 20 ps
+     - 7165f68
+     - cluster_1200
+     - GDS; slack and electrical pass; own checks pass on its parasitics
+     - +66.1
+     - 0
+     - +7.5
+     - --
+     - --
+     - --
+     - grade_1200.rst
+   * - Top of the 1.2 GHz grade, B, whole sign-off
+     - 7165f68
+     - cluster_1200
+     - GDS; 27 checks pass; goals fails on the die, 69,497 um2 against 1.0's 69,374.7, and levels on the tile's report of the run with 1.0's bench
+     - +66.1
+     - 0
+     - +7.5
+     - --
+     - 0 beyond stock
+     - 2,983
+     - grade_1200.rst
+   * - Top of the 1.2 GHz grade, C, release 1.0's strips
+     - 76d65c2
+     - cluster_1200
+     - GDS; slack and electrical pass; own checks pass on its parasitics; both abstracts' pins equal 1.0's
+     - +36.4
+     - 0
+     - +7.4
+     - --
+     - --
+     - --
+     - grade_1200.rst

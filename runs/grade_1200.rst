@@ -109,27 +109,38 @@ A, release 1.0's settings (d501c6c)
   last picoseconds back.
 B, repair aiming at 20 ps (7165f68)
   ``SETUP_SLACK_MARGIN = 20`` in ``flow/cluster_1200/config.mk``, as in the tile. Setup +66.1 ps at SS, hold
-  +7.5 ps at FF.
+  +7.5 ps at FF. Its whole sign-off failed ``goals`` on the die: 69,497 um2 against release 1.0's 69,374.7
+  um2. The floorplan sizes each strip from the top's own cells, and synthesis at 833.3 ps gave the east
+  strip 1,422.7 um2 of cells where release 1.0 had 1,361.1 um2 (the west strip 325.0 against 279.7, with
+  release 1.1's counters), so the east strip came out 17.856 um wide instead of 17.184 um. Every other check
+  passed, among them ``drc``, ``lvs``, ``ir`` and ``power`` (123.3 mW); ``levels`` failed on the tile's
+  report of the run that had used release 1.0's bench.
+C, release 1.0's strips (76d65c2)
+  ``CLUSTER_STRIPS = 10.032 17.184 5.040 5.040`` gives the floorplan release 1.0's strips outright, and the die
+  is 381.096 by 182.04 um again. The east strip's cells then stand at 4.5% more density than in 1.0. Setup
+  +36.4 ps at SS, hold +7.4 ps at FF, and both abstracts' pins equal 1.0's (1,738 pins and 1,831 shapes at
+  the top, 463 and 551 in the tile).
 
-The project's own checks on B (``make checks-1200`` with the slack run's parasitics for the top):
+The project's own checks on B and C (``make checks-1200`` with each slack run's parasitics for the top):
 
-==========================================  ==================================================
-check                                       result
-==========================================  ==================================================
-flat timing, func, SS / FF                  setup +26.4 ps, hold +7.4 ps at FF
-across the tile pins, SS / FF               setup +122.0 ps, hold +26.0 ps
-flat timing, shift                          hold +7.4 ps at FF
-clock skew, SS / FF                         34.0 / 27.0 ps over 31,633 registers
-lane hold budget                            earliest 21.4 ps after the mean at FF (budget 12)
-SLVT, tile / top                            17.9% / 9.7%
-scan                                        148 chains, longest 216 flops
-four-state after reset                      0 unknown of 607, RTL and netlists
-top's final netlist against recoded RTL     EQUIVALENT, and NOT EQUIVALENT on a rewired copy
-==========================================  ==================================================
+=======================================  ===========================  ===========================
+check                                    B                            C
+=======================================  ===========================  ===========================
+flat setup at SS / hold at FF            +26.4 / +7.4 ps              +26.4 / +7.4 ps
+across the tile pins, SS / FF            +122.0 / +26.0 ps            +76.9 / +23.2 ps
+flat hold at FF, shift                   +7.4 ps                      +7.4 ps
+clock skew, SS / FF                      34.0 / 27.0 ps               31.7 / 29.1 ps
+lane hold budget, earliest at FF         21.4 ps after the mean       22.7 ps after the mean
+SLVT, tile / top                         17.9% / 9.7%                 17.9% / 7.6%
+scan                                     148 chains, longest 216      148 chains, longest 216
+four-state after reset                   0 unknown of 607             0 unknown of 607
+top's final netlist against the RTL      EQUIVALENT                   EQUIVALENT
+=======================================  ===========================  ===========================
 
+Both proofs of the top's final netlist were also seen NOT EQUIVALENT on a copy with one clock gate rewired.
 The lane hold budget re-derived on the grade's routed top by release 1.2's method (``check-hold-budget``,
-design review rows 28 to 31) leaves the earliest lane input at 21.4 ps after its tile's mean at FF, at
-``u_tile_1_3/west_o_first``, against 22.5 ps in release 1.3, so the +12 ps budget keeps 9.4 ps of margin and
+design review rows 28 to 31) leaves the earliest lane input at 22.7 ps after its tile's mean at FF, at
+``u_tile_0_2/west_o_first`` (release 1.3: 22.5 ps), so the +12 ps budget keeps over 10 ps of margin and
 stays. The lane outputs keep their -19 ps.
 
 Release 1.0's bench
