@@ -26,10 +26,12 @@ HANDOFF_SIMULATE_RECORD = --activity {saif} --activity-scope attn_cluster_tb.dut
 # Messages that the read-back accepts
 # The sensor pins have no timing group (STA-9716), and three corners read in one session put one cell in
 # several views (STA-9719). A design linked from Liberty without LEF (LPN-0068), the tiles' tied test pins
-# (STA-3793) and a coupling capacitor with both ends on one net (STA-3493) are notes, not faults.
+# (STA-3793) and a coupling capacitor with both ends on one net (STA-3493) are notes, not faults. So is
+# STA-0106 ("NULL stands for nothing"), which the read-back's own queries print six times for each SPEF of the
+# 1.2 GHz grade's tile while they sort its 31 drivers without parasitics, every one of them unread.
 HANDOFF_ALLOW_ABSTRACT = STA-9716 STA-9719
 HANDOFF_ALLOW_TIMING = STA-9716 LPN-0068 STA-3793
-HANDOFF_ALLOW_SPEF = $(HANDOFF_ALLOW_TIMING) STA-3493
+HANDOFF_ALLOW_SPEF = $(HANDOFF_ALLOW_TIMING) STA-3493 STA-0106
 
 # $(1) check, $(2) script, $(3) allowed codes; the script's settings come from the target's exports
 define handoff_session
