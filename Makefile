@@ -253,12 +253,18 @@ checks-recode: recode-sources eco-sources
 	exit $$status
 
 # Figures of the grade: both levels' final layouts, and their IR drop at the power virus from their sign-off runs
-.PHONY: figures-1200
-figures-1200:
-	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/tile_1200/ir doc/figures/tile_1200_ir.png \
+# The hand-off draws its own IR maps into the build folder.
+FIGURES_1200 ?= $(PROJECT_DIR)/doc/figures
+
+.PHONY: figures-1200 figures-1200-ir
+figures-1200-ir:
+	mkdir -p $(FIGURES_1200)
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/tile_1200/ir $(FIGURES_1200)/tile_1200_ir.png \
 	  --title "Tile of the 1.2 GHz grade at the power virus, TT"
-	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/cluster_1200/ir doc/figures/cluster_1200_ir.png \
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/cluster_1200/ir $(FIGURES_1200)/cluster_1200_ir.png \
 	  --title "Cluster of the 1.2 GHz grade at the power virus, TT"
+
+figures-1200: figures-1200-ir
 	PICTURE_DEF=$(TILE_1200_BUILD)/final.def PICTURE_PNG=$(PROJECT_DIR)/doc/figures/tile_1200_final.png \
 	  PICTURE_RESOLUTION=0.12 PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(PROJECT_DIR)/flow/tile/picture.tcl > $(TILE_1200_BUILD)/picture.log 2>&1
@@ -491,7 +497,7 @@ HANDOFF_1200 = HANDOFF=$(BUILD_DIR)/handoff_1200 HANDOFF_WORK=$(BUILD_DIR)/hando
   HANDOFF_CLUSTER=$(CLUSTER_1200_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_1200 \
   HANDOFF_TILE=$(TILE_1200_BUILD) HANDOFF_TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_1200 HANDOFF_SOURCES=$(RECODE_SOURCES) \
   HANDOFF_SDC_PREFIX=cluster_1200 HANDOFF_POWER_REPORT=$(BUILD_DIR)/signoff/tile_1200/report.json \
-  HANDOFF_FIGURES="$(addprefix $(PROJECT_DIR)/doc/figures/,tile_1200_ir.png cluster_1200_ir.png)" \
+  HANDOFF_FIGURES="$(addprefix $(BUILD_DIR)/figures_1200/,tile_1200_ir.png cluster_1200_ir.png)" \
   PINS_CLUSTER_LEF=$(CLUSTER_1200_BUILD)/attn_cluster.lef PINS_TILE_LEF=$(TILE_1200_BUILD)/attn_tile.lef \
   HANDOFF_SIGNED_REPORT=$(BUILD_DIR)/signoff/cluster_1200/report.json HANDOFF_SIGNED_CLUSTER=build/cluster_1200 \
   HANDOFF_SIGNED_TILE=build/tile_1200
@@ -499,6 +505,7 @@ HANDOFF_1200 = HANDOFF=$(BUILD_DIR)/handoff_1200 HANDOFF_WORK=$(BUILD_DIR)/hando
 .PHONY: views-1200
 views-1200: have-tile-views have-cluster-views have-tile-1200-views have-cluster-1200-views recode-sources
 	status=0; \
+	$(MAKE) figures-1200-ir FIGURES_1200=$(BUILD_DIR)/figures_1200 || status=1; \
 	for step in handoff-files handoff-tile-power handoff-sdc handoff-activity views-check views-pins views-pins-selftest \
 	  views-corners views-corners-selftest views-signed views-signed-selftest; do \
 	  $(MAKE) $$step $(HANDOFF_1200) || status=1; \
