@@ -16,6 +16,23 @@ cluster,setup_slack_ns,0.036394
 cluster,synth_cells,12796
 cluster,timed_endpoints,21288
 cluster,wire_length_um,158274
+cluster_1200,bench_fold_cycles,64
+cluster_1200,bench_keys_per_block,7
+cluster_1200,bench_macs_per_cycle,112
+cluster_1200,cell_area_um2,2964.2
+cluster_1200,core_area_um2,68137
+cluster_1200,die_area_um2,69374.7
+cluster_1200,excepted_endpoints,1978
+cluster_1200,exceptions,15
+cluster_1200,hold_slack_ns,0.007438
+cluster_1200,mac_rate_margin,0
+cluster_1200,max_delays_ns,12.8333
+cluster_1200,period_ns,0.8333
+cluster_1200,power_mw,122.934
+cluster_1200,setup_slack_ns,0.036425
+cluster_1200,synth_cells,13473
+cluster_1200,timed_endpoints,22160
+cluster_1200,wire_length_um,158496
 cluster_eco1,bench_fold_cycles,64
 cluster_eco1,bench_keys_per_block,7
 cluster_eco1,bench_macs_per_cycle,112
@@ -82,6 +99,21 @@ tile,setup_slack_ns,0.030971
 tile,synth_cells,25497
 tile,timed_endpoints,14216
 tile,wire_length_um,112243
+tile_1200,bench_fold_cycles,64
+tile_1200,bench_keys_per_block,7
+tile_1200,bench_macs_per_cycle,112
+tile_1200,cell_area_um2,3713.42
+tile_1200,core_area_um2,6517.26
+tile_1200,die_area_um2,6561
+tile_1200,excepted_endpoints,0
+tile_1200,exceptions,4
+tile_1200,hold_slack_ns,0.007455
+tile_1200,period_ns,0.8333
+tile_1200,power_mw,13.0068
+tile_1200,setup_slack_ns,0.02655
+tile_1200,synth_cells,25547
+tile_1200,timed_endpoints,14216
+tile_1200,wire_length_um,108154
 tile_power,bench_fold_cycles,64
 tile_power,bench_keys_per_block,7
 tile_power,bench_macs_per_cycle,112
