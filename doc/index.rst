@@ -3,7 +3,7 @@ Furlong-ATTN
 ============
 
 Furlong-ATTN is an eight-tile online-softmax attention cluster in ASAP7 at
-1.125 GHz, with seven keys per block.
+1.125 GHz, with seven keys per block, and a 1.2 GHz grade of the same cluster.
 
 * `Specification <specification.rst>`_ covers the arithmetic, the tile and
   top pipelines, the floorplan, the clocks and the budgets.
@@ -24,3 +24,6 @@ Furlong-ATTN is an eight-tile online-softmax attention cluster in ASAP7 at
 * `Release 1.3 <release_1.3.rst>`_ names the commit of the release run, the
   east edge's stage arrays recoded with falling ranges on the layout of 1.2,
   the flat hold path of 1.2 traced, its status and the hand-off views.
+* `Release 1.4 <release_1.4.rst>`_ names the commit of the release run and
+  gives the 1.2 GHz grade, laid out again at both levels for 833.3 ps, beside
+  release 1.3 at 1.125 GHz, with its status and hand-off views.

@@ -624,3 +624,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - --
      - --
      - grade_1200.rst
+   * - make signoff and make views, release 1.4, release run from a clean checkout
+     - 8de2501
+     - tile, cluster, cluster_eco1, tile_power, cluster_power, cluster_recode, tile_1200, cluster_1200
+     - tile, tile_power, cluster_recode, tile_1200 and cluster_1200 PASS, the other clusters OPEN on their tool rows; own checks of every release pass; views, views-1200, views-1.2, views-1.1 and views-1.0 exit 0; 6,904 s
+     - +31.0 / +36.4 / +23.1 / +27.5 / +33.7 / +33.7 / +26.6 / +36.4
+     - 0
+     - +6.6 / +7.2 / +7.3 / +9.6 / +7.3 / +7.3 / +7.5 / +7.4
+     - 0
+     - 0 beyond stock
+     - 3,779 / 2,812 / 2,928 / 3,670 / 2,928 / 2,928 / 3,713 / 2,964
+     - signoff_release_1_4.rst

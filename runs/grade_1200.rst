@@ -152,3 +152,10 @@ cycle 3459 near an event"), because the test paces its accesses by the fabric cl
 within 40 core cycles of a status event. Release 1.1's bench, which release 1.3 keeps, passes every run at
 0.8333 ns (``--only design,bench``: 14 of 14 items), so the grade names release 1.3's copy at both levels.
 Release 1.0's bench is unchanged and stays a bench for 0.8888 ns only.
+
+Release run
+-----------
+
+The release run at 8de2501 laid both levels out again from a clean checkout and gave the same layouts: the tile
++26.6 ps and +7.5 ps, the top +36.4 ps and +7.4 ps, and every own check as for C above; both levels say
+``SIGNOFF PASS`` (run record "Whole sign-off of release 1.4").
