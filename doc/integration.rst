@@ -229,6 +229,18 @@ does not use itself.
      - 1.40%
      - 1.52%
      -
+   * - 1.2 GHz grade: tile, 13.01 mW each
+     - 0.336%
+     - 0.333%
+     - 0.5%
+   * - 1.2 GHz grade: top, 122.93 mW the cluster
+     - 0.934%
+     - 0.965%
+     - 1.9%
+   * - 1.2 GHz grade: both, at 1.25 times the power
+     - 1.59%
+     - 1.62%
+     - 3%
 
 The power is that of the bench's ``+test=virus`` run on the final netlists,
 with every clock gate forced open. It includes 0.07 mW in each tile for the
@@ -243,6 +255,9 @@ times the power. The tile's maps before and after release 1.2
 (``tile_power_ir_before.png`` and ``_after.png``), where the worst drop of
 release 1.0 sat at a leaf clock buffer, and the top's maps before and after
 its hot-spot fixes (``cluster_ir_spots_*.png``) are in the hand-off folder.
+The 1.2 GHz grade keeps the same grid and bumps; its figures come from its own
+release run at 8de2501, and its hand-off carries the maps of its own layouts
+(``tile_1200_ir.png``, ``cluster_1200_ir.png``).
 
 
 Thermal sensors
