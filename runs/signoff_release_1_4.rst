@@ -19,7 +19,8 @@ step                              result                time
 
 The run took 115 minutes, 27 more than release 1.3's 88. A CI dry run of the same commit (``.ci/run`` with an
 empty ``HOME`` on a clean clone) passed in 588 s while the release run was going; one at c0146b4, beside a
-sign-off run of the grade's top, passed in 665 s.
+sign-off run of the grade's top, passed in 665 s. After the documents were written, one at 42d747c passed in 445 s
+alone.
 
 Verdicts
 --------
