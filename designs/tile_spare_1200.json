@@ -1,0 +1,86 @@
+{
+ "top": "attn_tile",
+ "files": [
+  "build/spare/src/rtl/attn_pkg.sv",
+  "build/spare/src/rtl/attn_clock_gate.sv",
+  "build/spare/src/rtl/attn_leading_zeros.sv",
+  "build/spare/src/rtl/attn_exp2_table.sv",
+  "build/spare/src/rtl/attn_exp2.sv",
+  "build/spare/src/rtl/attn_score_array.sv",
+  "build/spare/src/rtl/attn_softmax.sv",
+  "build/spare/src/rtl/attn_value_array.sv",
+  "build/spare/src/rtl/attn_rescale.sv",
+  "build/spare/src/rtl/thermal_sensor.sv",
+  "build/spare/src/rtl/attn_tile.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.8333,
+   "target_ns": 0.8333
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "attn_cluster_tb",
+  "files": [
+   "build/spare/src/rtl/attn_sync.sv",
+   "build/spare/src/rtl/attn_reset_sync.sv",
+   "build/spare/src/rtl/attn_normalizer.sv",
+   "build/spare/src/rtl/attn_west_edge.sv",
+   "build/spare/src/rtl/attn_north_edge.sv",
+   "build/spare/src/rtl/attn_south_edge.sv",
+   "build/spare/src/rtl/attn_east_edge.sv",
+   "build/spare/src/rtl/attn_revision.sv",
+   "build/spare/src/rtl/attn_ahb_slave.sv",
+   "build/spare/src/rtl/attn_ctrl_core.sv",
+   "build/spare/src/rtl/attn_cluster.sv",
+   "build/spare/src/tb/attn_ref_pkg.sv",
+   "build/spare/src/tb/attn_cluster_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_tile_0_0",
+  "plusargs": [
+   "+test=virus",
+   "+test=vectors",
+   "+test=folds",
+   "+test=latency",
+   "+test=framing",
+   "+test=special",
+   "+test=registers",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/attn_model.py",
+ "macros": [
+  "thermal_sensor"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/tile/config.mk",
+  "sdc": [
+   "constraints/tile.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_fold_cycles",
+  "claimed": 64
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
