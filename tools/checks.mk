@@ -77,12 +77,18 @@ check-slvt-cluster: export SLVT_LEFS = $(SENSOR_LEF) $(TILE_LEF)
 # Scan shift
 check-scan: check-scan-tile check-scan-cluster
 
+# A layout with spare islands gives the count of their flops, which the chains must hold.
+SCAN_SPARE_FLOPS_TILE ?=
+SCAN_SPARE_FLOPS_CLUSTER ?=
+
 check-scan-tile:
 	CHECK_BUILD=$(CHECK_BUILD) SCAN_NAME=tile SCAN_TOP=attn_tile SCAN_DESIGN="$(TILE_NETLIST_FINAL)" \
+	  SCAN_SPARE_FLOPS=$(SCAN_SPARE_FLOPS_TILE) \
 	  SCAN_LEFS=$(SENSOR_LEF) SCAN_MODELS=$(SENSOR_MODEL) $(PROJECT_DIR)/scripts/scan_shift.sh
 
 check-scan-cluster:
 	CHECK_BUILD=$(CHECK_BUILD) SCAN_NAME=cluster SCAN_TOP=attn_cluster SCAN_CLOCKS="clk hclk" \
+	  SCAN_SPARE_FLOPS=$(SCAN_SPARE_FLOPS_CLUSTER) \
 	  SCAN_DESIGN="$(CLUSTER_NETLIST_FINAL) $(TILE_NETLIST_FINAL)" SCAN_LEFS=$(SENSOR_LEF) \
 	  SCAN_MODELS=$(SENSOR_MODEL) $(PROJECT_DIR)/scripts/scan_shift.sh
 
@@ -210,6 +216,8 @@ check-selftest: $(SELFTEST_FIXTURES)
 	  FOURSTATE_SOURCES="$(SELFTEST_PATCHED)" $(PROJECT_DIR)/scripts/fourstate.sh)
 	$(call selftest_case,scan_shift,stitched,pass,CHECK_BUILD=$(SELFTEST)/scan SCAN_TOP=mini_block \
 	  SCAN_DESIGN=$(SELFTEST)/block/mini_block.v $(PROJECT_DIR)/scripts/scan_shift.sh)
+	$(call selftest_case,scan_shift,spare_flops_missing,fail,CHECK_BUILD=$(SELFTEST)/scan_spare SCAN_TOP=mini_block \
+	  SCAN_SPARE_FLOPS=2 SCAN_DESIGN=$(SELFTEST)/block/mini_block.v $(PROJECT_DIR)/scripts/scan_shift.sh)
 	$(call selftest_case,scan_shift,enable_tied,fail,CHECK_BUILD=$(SELFTEST)/scan_fault SCAN_TOP=mini_block \
 	  SCAN_DESIGN=$(SELFTEST)/block_fault/mini_block.v $(PROJECT_DIR)/scripts/scan_shift.sh)
 	$(call selftest_case,flat_timing,clean,pass,$(SELFTEST_MINI) $(CHECK_TIMER) $(PROJECT_DIR)/scripts/flat_timing.tcl)

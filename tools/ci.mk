@@ -60,5 +60,6 @@ tile-scan-placed: tile-place
 	STAGE_DB=$(TILE_RESULTS)/3_place.odb STAGE_NETLIST=$(TILE_BUILD)/scan_placed/placed.v STAGE_KEEP_SCAN=1 \
 	  laypnr -exit $(PROJECT_DIR)/flow/tile/export_netlist.tcl > $(TILE_BUILD)/scan_placed/export.log 2>&1
 	CHECK_BUILD=$(TILE_BUILD)/scan_placed SCAN_NAME=tile SCAN_TOP=attn_tile SCAN_DESIGN="$(TILE_BUILD)/scan_placed/placed.v" \
+	  SCAN_SPARE_FLOPS=$(SCAN_SPARE_FLOPS_TILE) \
 	  SCAN_LEFS=$(PROJECT_DIR)/views/thermal_sensor.lef SCAN_MODELS=$(PROJECT_DIR)/tb/thermal_sensor_model.sv \
 	  $(PROJECT_DIR)/scripts/scan_shift.sh
