@@ -13,6 +13,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/cluster_power.mk
 include tools/recode.mk
+include tools/spare.mk
 
 .PHONY: test ci model-test function function-tile function-cluster function-eco function-recode early early-tile early-cluster \
   floorplan-check cluster-floorplan-check tile-placed-check signoff views
@@ -21,11 +22,11 @@ include tools/recode.mk
 test: ci
 
 # The testbench runs of each release and the layout steps go side by side, each group in order.
-ci: model-test check-selftest
-	$(MAKE) -j 5 --output-sync=recurse ci-function ci-function-eco ci-layout ci-power ci-1200
+ci: model-test check-selftest islands-selftest
+	$(MAKE) -j 6 --output-sync=recurse ci-function ci-function-eco ci-layout ci-power ci-1200 ci-spare
 	@echo "CI: every step passed"
 
-.PHONY: ci-function ci-function-eco ci-layout ci-power ci-1200
+.PHONY: ci-function ci-function-eco ci-layout ci-power ci-1200 ci-spare
 ci-function:
 	$(MAKE) -j 1 function-tile function-cluster
 
@@ -48,6 +49,11 @@ ci-power:
 ci-1200:
 	$(MAKE) -j 1 tile-1200-place tile-1200-placed-check tile-1200-floorplan-check tile-1200-scan-placed \
 	  tile-1200-equiv-placed early-tile-1200
+
+# The base's tile through the island step, with its early sign-off, floorplan, scan, equivalence and island checks
+ci-spare:
+	$(MAKE) -j 1 tile-spare-place tile-spare-placed-check tile-spare-floorplan-check tile-spare-scan-placed \
+	  tile-spare-equiv-placed early-tile-spare islands-tile
 
 # Reference model
 model-test:
@@ -102,9 +108,10 @@ equiv-final-selftest: early-cluster
 	$(MAKE) cluster-equiv-final-selftest CLUSTER_EQUIV_FINAL_NETLIST=$(CLUSTER_NETLIST)
 
 # Floorplan and scan targets of the placed tile
+FLOORPLAN_CHECK_ISLANDS ?=
 floorplan-check: tile-place
 	$(PYTHON) scripts/check_floorplan.py --settings flow/tile/config.mk --def $(TILE_BUILD)/placed.def \
-	  --lef views/thermal_sensor.lef
+	  --lef views/thermal_sensor.lef $(if $(FLOORPLAN_CHECK_ISLANDS),--islands $(FLOORPLAN_CHECK_ISLANDS))
 
 # Channels, strips, orientation, pin sides and layers of the placed cluster
 cluster-floorplan-check: early-cluster
@@ -603,3 +610,62 @@ views-pins-selftest:
 	  else echo "SELFTEST PASS abstract_pins failed on a moved pin in $$(basename $$moved)"; fi; \
 	done; \
 	exit $$status
+
+# Release 1.5, the spare-cell base
+# Release 1.3's function laid out once at both levels with the 1.2 GHz grade's flow and settings, with
+# spare-cell islands at both levels and the revision byte in tie-cell pairs at the top, each level in a
+# folder of its own. Every tile target has a twin for it, such as tile-spare-place or tile-spare-views.
+TILE_SPARE_BUILD = $(BUILD_DIR)/tile_spare
+TILE_SPARE = TILE_BUILD=$(TILE_SPARE_BUILD) TILE_CONFIG=$(PROJECT_DIR)/flow/tile_spare/config.mk \
+  TILE_SDC_PRE=$(PROJECT_DIR)/constraints/tile_1200_clock.sdc TILE_SDC_EXTRA=$(PROJECT_DIR)/constraints/tile_power.sdc \
+  TILE_VIEW_SDC=$(PROJECT_DIR)/constraints/tile_1200_views.sdc \
+  TILE_EXTRA_HOOKS_FLOORPLAN="$(addprefix $(PROJECT_DIR)/flow/,tile_power/scan_stitch.tcl tile_power/config.mk \
+    tile_1200/config.mk spare/islands.tcl tile_spare/scan_stitch.tcl)" \
+  TILE_EXTRA_HOOKS_CTS=$(PROJECT_DIR)/flow/tile_power/post_cts.tcl TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_spare_1200
+
+tile-spare-%:
+	$(MAKE) tile-$* $(TILE_SPARE) SCAN_SPARE_FLOPS_TILE=$(SPARE_TILE_FLOPS)
+
+# Islands of the base: their count in each level, the flops that the chains must hold, and the reach of the
+# tile's islands over its cells
+SPARE_TILE_ISLANDS = 15
+SPARE_TILE_FLOPS = 30
+SPARE_CLUSTER_ISLANDS = 25
+SPARE_CLUSTER_FLOPS = 50
+SPARE_TILE_REACH = 15
+ISLANDS_TILE_DEF ?= $(TILE_SPARE_BUILD)/placed.def
+ISLANDS_CLUSTER_DEF ?= $(CLUSTER_SPARE_BUILD)/placed.def
+ISLANDS_OUT ?= $(BUILD_DIR)/checks_spare
+
+.PHONY: tile-spare-floorplan-check early-tile-spare islands-tile islands-cluster islands-selftest
+tile-spare-floorplan-check:
+	$(MAKE) floorplan-check $(TILE_SPARE) FLOORPLAN_CHECK_ISLANDS=$(SPARE_TILE_ISLANDS)
+
+early-tile-spare: tile-spare-place spare-sources
+	$(SIGNOFF) run signoff/tile_spare_1200.toml --early $(TILE_SPARE_BUILD)/placed.def
+
+islands-tile:
+	mkdir -p $(ISLANDS_OUT)
+	$(PYTHON) scripts/check_islands.py --name islands_tile --def $(ISLANDS_TILE_DEF) \
+	  --lef $(PROJECT_DIR)/views/thermal_sensor.lef --islands $(SPARE_TILE_ISLANDS) \
+	  --reach $(SPARE_TILE_REACH) --report $(ISLANDS_OUT)/islands_tile.txt
+
+islands-cluster:
+	mkdir -p $(ISLANDS_OUT)
+	$(PYTHON) scripts/check_islands.py --name islands_cluster --def $(ISLANDS_CLUSTER_DEF) \
+	  --lef $(TILE_SPARE_BUILD)/attn_tile.lef --islands $(SPARE_CLUSTER_ISLANDS) --revision \
+	  --report $(ISLANDS_OUT)/islands_cluster.txt
+
+# The islands' check on small layouts of its own, good and faulty
+islands-selftest:
+	$(PYTHON) -m pytest -q tests/test_check_islands.py
+
+# The base's top is synthesized from the patched copy against the base's tile views and laid out anew. Every
+# top target has a twin for it, such as cluster-spare-place.
+CLUSTER_SPARE_BUILD = $(BUILD_DIR)/cluster_spare
+CLUSTER_SPARE = CLUSTER_NAME=cluster_spare CLUSTER_CONFIG=$(PROJECT_DIR)/flow/cluster_spare/config.mk \
+  CLUSTER_RTL=$(SPARE_SOURCES)/rtl CLUSTER_SOURCES="$(SPARE_CLUSTER_SOURCES)" \
+  CLUSTER_SDC_PRE=$(PROJECT_DIR)/constraints/cluster_1200_clock.sdc TILE_VIEWS=$(TILE_SPARE_BUILD)
+
+cluster-spare-%: spare-sources
+	$(MAKE) cluster-$* $(CLUSTER_SPARE)

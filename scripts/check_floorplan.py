@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from check_islands import group_islands, island_gaps
+
 UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 2.0
 CHAIN_LENGTH = 250
@@ -163,6 +165,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the tile's config.mk")
     parser.add_argument("--def", dest="def_file", required=True, help="the placed tile as DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF of cells and macros beyond the platform's")
+    parser.add_argument("--islands", type=int, help="number of spare-cell islands the tile must hold")
     arguments = parser.parse_args()
 
     check = Check()
@@ -229,10 +232,38 @@ def main():
     check(covered, "notch: a placement blockage covers it")
 
     placeable = (width * height - notch_area) / float(units * units)
+
+    # Islands
+    # The area above takes class CORE alone, which leaves out the islands' tie cells (CORE TIEHIGH and
+    # CORE TIELOW), so their area is added here. The design's own tie cells stay out as before.
+    with_islands = ""
+    if arguments.islands is not None:
+        components = design["components"]
+        islands, strays = group_islands(components)
+        gaps = [gap for index in sorted(islands) for gap in island_gaps(index, islands[index], components)]
+        gaps += ["%s does not follow spare_<k>_<role>" % name for name in strays]
+        complete = sum(1 for index in islands if not island_gaps(index, islands[index], components))
+        island_cells = {name for island in islands.values() for names in island.values() for name in names}
+        island_cells.update(strays)
+        island_area = 0.0
+        for name in island_cells:
+            macro = macros.get(components[name]["master"])
+            if macro is None:
+                continue
+            area = macro["size"][0] * macro["size"][1]
+            island_area += area
+            if components[name]["place"] is not None and macro["class"] in ("CORE TIEHIGH", "CORE TIELOW"):
+                cell_area += area
+        check(sorted(islands) == list(range(arguments.islands)) and not gaps,
+              "islands: %d found, %d expected, %d complete, %.2f um2 (%.2f%% of the L-shape)%s"
+              % (len(islands), arguments.islands, complete, island_area, 100.0 * island_area / placeable,
+                 ", such as: " + gaps[0] if gaps else ""))
+        with_islands = " with the islands"
+
     utilization = 100.0 * cell_area / placeable
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          "utilization: %.1f%% of the %.1f um2 L-shape, target %g%% within %g points"
-          % (utilization, placeable, UTILIZATION, UTILIZATION_TOLERANCE))
+          "utilization: %.1f%% of the %.1f um2 L-shape%s, target %g%% within %g points"
+          % (utilization, placeable, with_islands, UTILIZATION, UTILIZATION_TOLERANCE))
 
     # Sensor
     halo = round(float(settings.get("TILE_HALO", "0")) * units)

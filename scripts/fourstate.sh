@@ -28,8 +28,8 @@ build=$(cd "$build" && pwd)
 
 # Sources
 # FOURSTATE_SOURCES can name a changed copy of the RTL. The sensor stub drives nothing, so its behavioural
-# model replaces it, and the clock gate cell gets the bench's model.
-models=("$project/tb/thermal_sensor_model.sv" "$project/tb/asap7_icg_model.sv")
+# model replaces it, and the clock gate and tie cells get the bench's models.
+models=("$project/tb/thermal_sensor_model.sv" "$project/tb/asap7_icg_model.sv" "$project/tb/asap7_tie_model.sv")
 if [ -n "${FOURSTATE_SOURCES:-}" ]; then
   read -r -a sources <<< "$FOURSTATE_SOURCES"
 else

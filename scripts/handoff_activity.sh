@@ -36,7 +36,7 @@ for file in "$sources"/rtl/*.sv; do
     *) rtl+=("$file") ;;
   esac
 done
-rtl+=("$project/tb/thermal_sensor_model.sv" "$project/tb/asap7_icg_model.sv")
+rtl+=("$project/tb/thermal_sensor_model.sv" "$project/tb/asap7_icg_model.sv" "$project/tb/asap7_tie_model.sv")
 
 # Gate netlists
 # The kit models its RVT cells only. The other flavours are logically the same, so the copies that are

@@ -95,6 +95,8 @@ proc next_stage {net} {
 set lengths {}
 set inversions {}
 set outputs {}
+set spare_flops 0
+set order_file [open $::env(SCAN_BUILD)/chain_list.txt w]
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$net eq "NULL"} {
@@ -116,6 +118,10 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     }
     dict set visited [$object getName] 1
     incr length
+    puts $order_file "$chain $length [$object getName]"
+    if {[string match *spare_*_flop_* [$object getName]]} {
+      incr spare_flops
+    }
     set output [$object findITerm QN]
     if {$output eq "NULL"} {
       set output [$object findITerm Q]
@@ -150,6 +156,13 @@ foreach inst [$block getInsts] {
 set chained [tcl::mathop::+ {*}$lengths]
 if {$chained != $scan_flops} {
   fail "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
+}
+close $order_file
+
+# Spare flops of the islands, where a layout has them
+puts "spare flops: $spare_flops on the chains"
+if {[info exists ::env(SCAN_SPARE_FLOPS)] && $::env(SCAN_SPARE_FLOPS) ne "" && $spare_flops != $::env(SCAN_SPARE_FLOPS)} {
+  fail "$spare_flops spare flops on the chains, $::env(SCAN_SPARE_FLOPS) expected"
 }
 
 # Package and wrapper
@@ -204,6 +217,7 @@ EOF
 SCAN_PLATFORM=$platform SCAN_BUILD=$build SCAN_LEFS="${lefs[*]}" SCAN_CLOCKS=${SCAN_CLOCKS:-clk} \
   $CHECK_TIMER "$build/trace.tcl" > "$build/trace.log" 2>&1
 grep -E '^(chain|TRACE)' "$build/trace.log" | head -40
+grep -E '^spare' "$build/trace.log"
 if ! grep -q '^TRACE PASS' "$build/trace.log"; then
   finish FAIL "$(grep '^TRACE FAIL' "$build/trace.log" | cut -c12- | head -1), log $build/trace.log"
 fi

@@ -31,14 +31,14 @@ set width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set bottom [expr {[$core yMin] / double($dbu)}]
 set left [expr {[$core xMin] / double($dbu)}]
 
-# Centre of the placed cells whose names match a pattern
+# Centre of the placed cells whose names match a pattern, with the database's escapes taken out
 proc placed_centre {pattern} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
   set sum_x 0.0
   set sum_y 0.0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
       set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
@@ -81,11 +81,14 @@ source $::env(SPARE_FLOW_DIR)/islands.tcl
 # Revision pairs
 # Each pair stands fixed in one row at the free spot nearest its bit of the ID read register, the tie-high
 # cell first.
-set pair_width 0
+set pairs {}
 foreach inst [$block getInsts] {
-  if {[regexp $::env(SPARE_REVISION_PATTERN) [$inst getName]] -> bit side]} {
+  if {[regexp $::env(SPARE_REVISION_PATTERN) [string map {\\ ""} [$inst getName]] -> bit side]} {
     dict set pairs $bit $side $inst
   }
+}
+if {[dict size $pairs] != 8} {
+  utl::error FLW 939 "[dict size $pairs] revision pairs found, 8 expected."
 }
 foreach bit [lsort -integer [dict keys $pairs]] {
   set high [dict get $pairs $bit u_high]
