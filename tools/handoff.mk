@@ -70,19 +70,36 @@ handoff-files:
 	exit $$status
 
 # Constraints of each mode, written out on the final netlist so that they name no file
-# A grade's top takes its own constraints by their prefix.
+# A grade's top takes its own constraints by their prefix. A hand-off that carries a second clock's constraints
+# writes them with a suffix on the file and check names.
 HANDOFF_SDC_PREFIX ?= cluster
+HANDOFF_SDC_SUFFIX ?=
+HANDOFF_MANIFEST_FLAGS ?=
 
 handoff-sdc:
 	@status=0; \
 	for mode in func shift; do \
-	  export HANDOFF_CHECK=write_sdc_$$mode HANDOFF_MODE_SDC=$(PROJECT_DIR)/constraints/$(HANDOFF_SDC_PREFIX)_$$mode.sdc \
-	    HANDOFF_SDC=$(HANDOFF)/attn_cluster_$$mode.sdc HANDOFF_NETLIST=$(HANDOFF)/attn_cluster.v \
+	  export HANDOFF_CHECK=write_sdc_$$mode$(HANDOFF_SDC_SUFFIX) \
+	    HANDOFF_MODE_SDC=$(PROJECT_DIR)/constraints/$(HANDOFF_SDC_PREFIX)_$$mode.sdc \
+	    HANDOFF_SDC=$(HANDOFF)/attn_cluster_$$mode$(HANDOFF_SDC_SUFFIX).sdc HANDOFF_NETLIST=$(HANDOFF)/attn_cluster.v \
 	    HANDOFF_TILE_LIB=$(HANDOFF)/attn_tile_slow.lib HANDOFF_SENSOR_LIB=$(HANDOFF)/thermal_sensor_ss.lib; \
-	  $(call handoff_session,write_sdc_$$mode,flow/handoff/write_sdc.tcl,$(HANDOFF_ALLOW_TIMING)); \
+	  $(call handoff_session,write_sdc_$$mode$(HANDOFF_SDC_SUFFIX),flow/handoff/write_sdc.tcl,$(HANDOFF_ALLOW_TIMING)); \
 	done; \
-	$(HANDOFF_PYTHON) $(PROJECT_DIR)/scripts/handoff_checks.py sdc --name handoff_sdc --out $(HANDOFF_WORK)/handoff_sdc.check \
-	  $(HANDOFF)/attn_cluster_func.sdc $(HANDOFF)/attn_cluster_shift.sdc || status=1; \
+	$(HANDOFF_PYTHON) $(PROJECT_DIR)/scripts/handoff_checks.py sdc --name handoff_sdc$(HANDOFF_SDC_SUFFIX) \
+	  --out $(HANDOFF_WORK)/handoff_sdc$(HANDOFF_SDC_SUFFIX).check \
+	  $(HANDOFF)/attn_cluster_func$(HANDOFF_SDC_SUFFIX).sdc $(HANDOFF)/attn_cluster_shift$(HANDOFF_SDC_SUFFIX).sdc || status=1; \
+	exit $$status
+
+# The second clock's constraints read back on the netlist, as views-check reads the first
+.PHONY: views-check-sdc
+views-check-sdc:
+	@status=0; \
+	for mode in func shift; do \
+	  export READBACK_CHECK=readback_sdc_$$mode$(HANDOFF_SDC_SUFFIX) READBACK_TOP=attn_cluster \
+	    READBACK_NETLIST=$(HANDOFF)/attn_cluster.v READBACK_LIBS="$(HANDOFF)/attn_tile_slow.lib $(HANDOFF)/thermal_sensor_ss.lib" \
+	    READBACK_SDC=$(HANDOFF)/attn_cluster_$$mode$(HANDOFF_SDC_SUFFIX).sdc READBACK_SPEFS=; \
+	  $(call handoff_session,readback_sdc_$$mode$(HANDOFF_SDC_SUFFIX),flow/handoff/read_constraints.tcl,$(HANDOFF_ALLOW_TIMING)); \
+	done; \
 	exit $$status
 
 # Power-virus activity of the final netlists
@@ -132,5 +149,5 @@ views-check:
 	  --saif $(HANDOFF)/attn_cluster_virus.saif --netlist $(HANDOFF)/attn_cluster.v \
 	  --block-netlist $(HANDOFF)/attn_tile.v || status=1; \
 	$(HANDOFF_PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK) \
-	  --activity $(HANDOFF_WORK)/activity/activity.txt || status=1; \
+	  --activity $(HANDOFF_WORK)/activity/activity.txt $(HANDOFF_MANIFEST_FLAGS) || status=1; \
 	exit $$status
