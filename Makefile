@@ -118,7 +118,7 @@ cluster-floorplan-check: early-cluster
 	$(PYTHON) scripts/check_cluster_floorplan.py $(BUILD_DIR)/cluster/placed.def $(TILE_BUILD)/attn_tile.lef \
 	  flow/cluster/config.mk
 
-# Releases 1.0 to 1.4 from a clean checkout to GDS, then sign-off and the project's own checks of each
+# Releases 1.0 to 1.5 from a clean checkout to GDS, then sign-off and the project's own checks of each
 # Each level is built with its abstract and timing views before its sign-off run, so that the hand-off targets
 # find every file and take the judged GDS as it is.
 # Every step runs even when an earlier one fails, so that one call shows every miss; the call fails at the end.
@@ -151,6 +151,14 @@ signoff:
 	$(MAKE) cluster-1200-views || status=1; \
 	$(SIGNOFF) run signoff/cluster_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks-1200 || status=1; \
+	$(MAKE) spare-sources || status=1; \
+	$(MAKE) tile-spare-views || status=1; \
+	$(SIGNOFF) run signoff/tile_spare_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/tile_spare_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) cluster-spare-views || status=1; \
+	$(SIGNOFF) run signoff/cluster_spare_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/cluster_spare_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k checks-spare || status=1; \
 	exit $$status
 
 # The project's own checks on release 1.1: the same scripts on the ECO's final netlist, layout and parasitics,
@@ -669,3 +677,136 @@ CLUSTER_SPARE = CLUSTER_NAME=cluster_spare CLUSTER_CONFIG=$(PROJECT_DIR)/flow/cl
 
 cluster-spare-%: spare-sources
 	$(MAKE) cluster-$* $(CLUSTER_SPARE)
+
+# The project's own checks on the base: the same scripts on both levels' final netlists, layouts and parasitics
+# from the sign-off runs of each clock, with that clock's constraints and release 1.2's lane hold budget; the
+# four-state reset on the patched RTL and the final netlists, the top's final netlist proved equal to the
+# patched RTL with its failing case, and the islands and revision pairs of both final layouts
+SPARE_SIGNOFF = $(BUILD_DIR)/signoff
+spare_check_settings = CHECK_BUILD=$(BUILD_DIR)/checks_spare_$(1) HOLD_BUDGET_PS=-12 CHECK_SDC_PREFIX=$(2) \
+  TILE_DESIGN=$(SPARE_SIGNOFF)/tile_spare_$(1)/layout/final.def \
+  TILE_NETLIST_FINAL=$(SPARE_SIGNOFF)/tile_spare_$(1)/layout/final.v \
+  TILE_SPEF=$(SPARE_SIGNOFF)/tile_spare_$(1)/parasitics/CORNER.spef TILE_LEF=$(TILE_SPARE_BUILD)/attn_tile.lef \
+  CLUSTER_DESIGN=$(SPARE_SIGNOFF)/cluster_spare_$(1)/layout/final.def \
+  CLUSTER_NETLIST_FINAL=$(SPARE_SIGNOFF)/cluster_spare_$(1)/layout/final.v \
+  CLUSTER_SPEF=$(SPARE_SIGNOFF)/cluster_spare_$(1)/parasitics/CORNER.spef \
+  SCAN_SPARE_FLOPS_TILE=$(SPARE_TILE_FLOPS) SCAN_SPARE_FLOPS_CLUSTER=$(SPARE_CHAINED_FLOPS) \
+  FOURSTATE_SOURCES="$(SPARE_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv, \
+    $(patsubst $(PROJECT_DIR)/rtl/%,$(SPARE_SOURCES)/rtl/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+    $(SPARE_SOURCES)/rtl/attn_revision.sv)"
+# The top's chains run through every tile, so they hold the top's spare flops and eight tiles' worth.
+SPARE_CHAINED_FLOPS = $(shell echo $$(( $(SPARE_CLUSTER_FLOPS) + 8 * $(SPARE_TILE_FLOPS) )))
+
+.PHONY: checks-spare checks-spare-1200 checks-spare-1125
+checks-spare-1200: spare-sources
+	$(MAKE) -k check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(call spare_check_settings,1200,cluster_1200)
+
+checks-spare-1125: spare-sources
+	$(MAKE) -k check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(call spare_check_settings,1125,cluster)
+
+checks-spare: spare-sources
+	status=0; \
+	$(MAKE) checks-spare-1200 || status=1; \
+	$(MAKE) checks-spare-1125 || status=1; \
+	$(MAKE) check-fourstate $(call spare_check_settings,1200,cluster_1200) || status=1; \
+	for step in spare-equiv-rtl spare-equiv-rtl-selftest cluster-spare-equiv-final cluster-spare-equiv-final-selftest; do \
+	  $(MAKE) $$step || status=1; \
+	done; \
+	$(MAKE) islands-tile ISLANDS_TILE_DEF=$(SPARE_SIGNOFF)/tile_spare_1200/layout/final.def || status=1; \
+	$(MAKE) islands-cluster ISLANDS_CLUSTER_DEF=$(SPARE_SIGNOFF)/cluster_spare_1200/layout/final.def || status=1; \
+	exit $$status
+
+# Hand-off of the base, in a folder of its own: both levels' layouts, netlists and timing views, the parasitics
+# and IR maps of the 833.3 ps sign-off runs, the constraints of both clocks, the power-virus activity of the
+# patched copy's bench, the chain list of each level read back against the hand-off's netlists, and the
+# islands' list of each level from the judged DEF. Its abstracts must equal those of 1.0 at both levels.
+HANDOFF_SPARE = HANDOFF=$(BUILD_DIR)/handoff_spare HANDOFF_WORK=$(BUILD_DIR)/handoff_spare_work \
+  HANDOFF_CLUSTER=$(CLUSTER_SPARE_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_spare_1200 \
+  HANDOFF_TILE=$(TILE_SPARE_BUILD) HANDOFF_TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_spare_1200 HANDOFF_SOURCES=$(SPARE_SOURCES) \
+  HANDOFF_SDC_PREFIX=cluster_1200 HANDOFF_POWER_REPORT=$(BUILD_DIR)/signoff/tile_spare_1200/report.json \
+  HANDOFF_FIGURES="$(addprefix $(BUILD_DIR)/figures_spare/,tile_spare_ir.png cluster_spare_ir.png)" \
+  PINS_CLUSTER_LEF=$(CLUSTER_SPARE_BUILD)/attn_cluster.lef PINS_TILE_LEF=$(TILE_SPARE_BUILD)/attn_tile.lef \
+  HANDOFF_SIGNED_REPORT=$(BUILD_DIR)/signoff/cluster_spare_1200/report.json HANDOFF_SIGNED_CLUSTER=build/cluster_spare \
+  HANDOFF_SIGNED_TILE=build/tile_spare HANDOFF_MANIFEST_FLAGS=--base
+HANDOFF_SPARE_DIR = $(BUILD_DIR)/handoff_spare
+HANDOFF_SPARE_WORK = $(BUILD_DIR)/handoff_spare_work
+FIGURES_SPARE ?= $(BUILD_DIR)/figures_spare
+
+.PHONY: views-spare figures-spare figures-spare-ir handoff-spare-lists views-chains
+figures-spare-ir:
+	mkdir -p $(FIGURES_SPARE)
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/tile_spare_1200/ir $(FIGURES_SPARE)/tile_spare_ir.png \
+	  --title "Tile of release 1.5 at the power virus, 833.3 ps, TT"
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/cluster_spare_1200/ir $(FIGURES_SPARE)/cluster_spare_ir.png \
+	  --title "Cluster of release 1.5 at the power virus, 833.3 ps, TT"
+
+# Layouts and islands of the base, for the documents
+figures-spare: figures-spare-ir
+	PICTURE_DEF=$(TILE_SPARE_BUILD)/final.def PICTURE_PNG=$(FIGURES_SPARE)/tile_spare_final.png \
+	  PICTURE_RESOLUTION=0.12 PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(PROJECT_DIR)/flow/tile/picture.tcl > $(TILE_SPARE_BUILD)/picture.log 2>&1
+	$(MAKE) cluster-spare-picture CLUSTER_PICTURE=final CLUSTER_PICTURE_WIDTH=1200
+	cp $(CLUSTER_SPARE_BUILD)/final.png $(FIGURES_SPARE)/cluster_spare_final.png
+	$(PYTHON) scripts/islands_picture.py $(TILE_SPARE_BUILD)/final.def $(FIGURES_SPARE)/tile_spare_islands.png \
+	  --reach $(SPARE_TILE_REACH) --width 6 --title "Tile of release 1.5: spare islands and their 15 um reach"
+	$(PYTHON) scripts/islands_picture.py $(CLUSTER_SPARE_BUILD)/final.def $(FIGURES_SPARE)/cluster_spare_islands.png \
+	  --width 12 --title "Top of release 1.5: spare islands and revision tie cells"
+
+# Chain lists from the scan checks on the sign-off runs' final netlists, and the islands' lists from the judged
+# DEFs, with the islands checks' results
+handoff-spare-lists:
+	mkdir -p $(HANDOFF_SPARE_WORK)
+	status=0; \
+	for level in cluster tile; do \
+	  if [ -f $(BUILD_DIR)/checks_spare_1200/scan_$$level/chain_list.txt ]; then \
+	    cp $(BUILD_DIR)/checks_spare_1200/scan_$$level/chain_list.txt $(HANDOFF_SPARE_DIR)/attn_$${level}_chains.txt; \
+	  else echo "handoff-spare-lists: no chain list of the $$level, run make checks-spare"; status=1; fi; \
+	done; \
+	$(MAKE) -s islands-tile ISLANDS_OUT=$(HANDOFF_SPARE_WORK) \
+	  ISLANDS_TILE_DEF=$(BUILD_DIR)/signoff/tile_spare_1200/layout/final.def > $(HANDOFF_SPARE_WORK)/islands_tile.check || status=1; \
+	$(MAKE) -s islands-cluster ISLANDS_OUT=$(HANDOFF_SPARE_WORK) \
+	  ISLANDS_CLUSTER_DEF=$(BUILD_DIR)/signoff/cluster_spare_1200/layout/final.def > $(HANDOFF_SPARE_WORK)/islands_cluster.check || status=1; \
+	grep -h '^CHECK' $(HANDOFF_SPARE_WORK)/islands_tile.check $(HANDOFF_SPARE_WORK)/islands_cluster.check; \
+	cp $(HANDOFF_SPARE_WORK)/islands_tile.txt $(HANDOFF_SPARE_DIR)/attn_tile_islands.txt || status=1; \
+	cp $(HANDOFF_SPARE_WORK)/islands_cluster.txt $(HANDOFF_SPARE_DIR)/attn_cluster_islands.txt || status=1; \
+	exit $$status
+
+# Each level's chains traced again from the hand-off's netlists must equal its chain list, flop by flop.
+views-chains:
+	mkdir -p $(HANDOFF_SPARE_WORK)
+	status=0; \
+	CHECK_BUILD=$(HANDOFF_SPARE_WORK)/chains SCAN_NAME=cluster SCAN_TOP=attn_cluster SCAN_CLOCKS="clk hclk" \
+	  SCAN_DESIGN="$(HANDOFF_SPARE_DIR)/attn_cluster.v $(HANDOFF_SPARE_DIR)/attn_tile.v" \
+	  SCAN_LEFS=$(HANDOFF_SPARE_DIR)/thermal_sensor.lef SCAN_MODELS=$(HANDOFF_SPARE_DIR)/thermal_sensor_model.sv \
+	  $(PROJECT_DIR)/scripts/scan_shift.sh > $(HANDOFF_SPARE_WORK)/chains_cluster.log 2>&1 || status=1; \
+	CHECK_BUILD=$(HANDOFF_SPARE_WORK)/chains SCAN_NAME=tile SCAN_TOP=attn_tile SCAN_DESIGN=$(HANDOFF_SPARE_DIR)/attn_tile.v \
+	  SCAN_LEFS=$(HANDOFF_SPARE_DIR)/thermal_sensor.lef SCAN_MODELS=$(HANDOFF_SPARE_DIR)/thermal_sensor_model.sv \
+	  $(PROJECT_DIR)/scripts/scan_shift.sh > $(HANDOFF_SPARE_WORK)/chains_tile.log 2>&1 || status=1; \
+	for level in cluster tile; do \
+	  traced=$(HANDOFF_SPARE_WORK)/chains/scan_$$level/chain_list.txt; \
+	  listed=$(HANDOFF_SPARE_DIR)/attn_$${level}_chains.txt; \
+	  if [ -f $$traced ] && [ -f $$listed ] && cmp -s $$traced $$listed; then \
+	    echo "CHECK chain_list_$$level PASS $$(wc -l < $$listed) flops in $$(cut -d' ' -f1 $$listed | sort -u | wc -l) chains, as traced from the hand-off netlists"; \
+	  else echo "CHECK chain_list_$$level FAIL the chain list differs from the chains of the hand-off netlists"; status=1; fi \
+	    | tee $(HANDOFF_SPARE_WORK)/chain_list_$$level.check; \
+	done; \
+	grep -q FAIL $(HANDOFF_SPARE_WORK)/chain_list_*.check && status=1; \
+	exit $$status
+
+views-spare: have-tile-views have-cluster-views spare-sources
+	status=0; \
+	[ -f $(TILE_SPARE_BUILD)/attn_tile_fast.lib ] && [ -f $(CLUSTER_SPARE_BUILD)/attn_cluster_fast.lib ] || \
+	  { $(MAKE) tile-spare-views && $(MAKE) cluster-spare-views; } || status=1; \
+	$(MAKE) figures-spare-ir || status=1; \
+	for step in handoff-files handoff-tile-power handoff-sdc; do \
+	  $(MAKE) $$step $(HANDOFF_SPARE) || status=1; \
+	done; \
+	$(MAKE) handoff-sdc views-check-sdc $(HANDOFF_SPARE) HANDOFF_SDC_PREFIX=cluster HANDOFF_SDC_SUFFIX=_1125 || status=1; \
+	$(MAKE) handoff-spare-lists views-chains || status=1; \
+	for step in handoff-activity views-check views-pins views-pins-selftest views-corners views-corners-selftest \
+	  views-signed views-signed-selftest; do \
+	  $(MAKE) $$step $(HANDOFF_SPARE) || status=1; \
+	done; \
+	exit $$status

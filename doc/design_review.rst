@@ -520,3 +520,64 @@ the outline and the power and IR shares before layout (run record "The 1.2 GHz g
        checked before the top: 0.336% at 13.05 mW, under the 0.469% that release 1.2's drop scaled by the power
        would give.
      - The tile's power and IR at its first route, both levels' sign-off
+
+The spare-cell base
+-------------------
+
+Release 1.5 lays release 1.3 out once for both grades, with spare-cell islands at both levels and the revision
+byte in tie-cell pairs. Its plan was reviewed against the budgets, at limits and mode changes and in ordinary
+operation before layout. The failing cases found there are listed here with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 37
+     - The west strip's islands sit beside the AHB-Lite slave on ``hclk``. A spare flop on ``clk`` stitched
+       into the fabric's chain would mix clocks in one chain, and a fix that needs one more fabric register
+       would have no ``hclk`` spare.
+     - serious
+     - The west island nearest the slave moves beside it and is clocked by ``hclk`` (island 2). Every spare
+       flop joins a chain of its own clock: the top's ``hclk`` chain holds 95 flops and its 19 ``clk`` chains
+       at most 219.
+     - Scan shift through the final netlists at both levels (``checks-spare``), sign-off timing in shift, the
+       crossings check
+   * - 38
+     - The floorplan's tie repair replaces each tie cell that drives a load by new ones at its loads, and the
+       unconnected half of a revision pair has no load, so dead-logic removal or synthesis would drop it. A
+       fix of the revision would then find no tie cell of the other value nearby.
+     - serious
+     - The 16 cells and their nets carry ``dont_touch`` in the RTL, which synthesis keeps. The top's
+       floorplan hook sets them dont_touch before dead-logic removal and tie repair, and the island step
+       places each pair fixed and abutting beside its bit's read-data register.
+     - The trial fix moving revision bit 0, the islands check's count of the 16 cells and their spacing in
+       the routed top (``islands-cluster``)
+   * - 39
+     - Each chain gains up to three flops, so the base's scan patterns differ from those of releases 1.3 and
+       1.4 while ID reads 0x02 on all three.
+     - serious, partly
+     - No ID change, because the revision names the function and chain order already differs between
+       releases 1.3 and 1.4. Each hand-off carries its chain list, and a metal fix that changes the function
+       changes the revision by metal.
+     - The hand-off's chain list, read back against the final netlists (``make views-spare``)
+   * - 40
+     - At 833.3 ps the tile keeps only a few ps over its +20 ps setup goal, so a fix on a path of the wall
+       that adds a spare gate and a detour breaks the 1.2 GHz bars while the same metal passes at 888.8 ps.
+     - serious
+     - Spare gates are SLVT. The base's bars hold at 888.8 ps for every fix, and a fix that would take a
+       path at 833.3 ps below its bars is signed off at 888.8 ps alone and says so.
+     - Both clocks' sign-off of the trial fix
+   * - 41
+     - Spares placed by the floorplan script would need the units' regions, which do not exist before global
+       placement, and CI's floorplan and scan checks, which stop at placement, would not count them, so a
+       tile at 60.04% could pass CI.
+     - serious
+     - The islands are made between the first global placement and legalization. The floorplan check counts
+       the islands and their area into the utilization, the scan check counts the spare flops, and CI runs
+       the base's tile through that step.
+     - ``tile-spare-floorplan-check``, ``tile-spare-scan-placed`` and ``islands-tile`` in CI

@@ -1243,6 +1243,119 @@ chain has room, a unit's flops in their shift order, and the chains then reach
 the limit of 250. The scan ports and their pins are those of 1.0.
 
 
+Spare cells and revision
+========================
+
+Release 1.5 is one set of base layers for both grades. It is release 1.3's
+function, ports and cycle behaviour, laid out once at both levels with the
+1.2 GHz grade's flow and settings at 833.3 ps, and signed off at 833.3 ps and
+at 888.8 ps. It adds spare-cell islands at both levels and takes the revision
+byte of ID from tie cells, so that a later fix of function changes only wires,
+vias and the spare cells that it uses.
+
+Islands
+-------
+
+An island is one fixed group of 14 cells in two adjacent rows, 3.618 um wide
+and 1.79 um2 in area. The flops and the tie cells stand in the lower row and
+the gates in the upper one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Cells
+     - Cell
+     - Why it is there
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_SL``
+     - inverting a signal or a select
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_SL``
+     - repeating a rerouted net or adding delay on a hold path
+   * - ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``
+     - ``NAND2x1``, ``NOR2x1`` (SLVT)
+     - gating a condition into a path, or an AND or OR with an inverter
+   * - ``aoi``, ``oai``
+     - ``AOI22x1``, ``OAI22x1`` (SLVT)
+     - a two-way select or a masked merge in one cell
+   * - ``xor``
+     - ``XOR2x1_ASAP7_75t_SL``
+     - an inversion under control, a compare or a parity bit
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a register added by a fix, such as a pipeline stage or a sticky flag
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1`` (RVT)
+     - the constants on the gates' inputs and the flops' data
+
+The cells of island ``k`` are named ``spare_k_<cell>`` as in the table. The
+gate inputs hang on the island's tie nets, ``spare_k_low`` and
+``spare_k_high`` (the NAND and AOI cells on the high one, so that every gate
+rests with its output at a known level), and the gate outputs are open. The
+gates are SLVT because a fix on a path near the setup bar should lose as
+little as it can, and they are dont_touch with their tie cells and tie nets,
+so that repair and the removal of dead logic leave them. The flops take the
+flavour of the level's other flops. Each has its data on the tie-low net,
+captures 0 on every edge, hangs on the ungated tree of its island's clock as an
+ordinary sink and is stitched into a scan chain of that clock, so full scan
+still holds once a fix uses it. The flops are not dont_touch, since the tree
+builder must be free to connect them.
+
+The tile has 15 islands on a 20 um grid over its L-shape, at 10, 30, 50 and
+70 um in each direction, without the point at (70, 70) in the notch. Every
+placed cell of the tile is then within 14.6 um of an island's centre. The top
+has 25 islands at about 40 um along its strips: 4 in the west strip, 5 in the
+east strip (edges and normalizers) and 8 in each of the north and south
+strips. Island 2 of the top stands beside the AHB-Lite slave and is clocked by
+``hclk``, so that a fix in the register fabric has a flop of its own clock.
+Every other island is on ``clk``. The channels between the tiles carry no
+islands, so a cell there may be up to 91 um from one.
+
+The islands are made in a step between the first global placement and
+legalization. The step finds a free pair of rows nearest each island's point
+by query over the placed units and the strips, away from taps, blockages and
+other islands, and places the island there fixed. The chains are stitched
+after it, so each chain takes the islands' flops that lie in its band. A tile
+has 30 spare flops in its 16 chains (217 flops each), and the top 48 on
+``clk`` and 2 on ``hclk``.
+
+Revision byte
+-------------
+
+ID reads 0x46410702. Its low byte comes from eight pairs of tie cells in the
+wrapper ``attn_revision`` inside the AHB-Lite slave, one tie-high cell
+(``u_revision.gen_bit[b].u_high``) and one tie-low cell (``.u_low``) for each
+bit ``b``. The parameter ``REVISION`` connects one cell of each pair to the
+read-data logic of bit ``b``, and the other cell drives a net with no load.
+Bit 1 is on its tie-high cell and the other seven on their tie-low cells. All
+eight bits can be changed by metal. A fix flips bit ``b`` by moving the pin of
+the read-data logic that reads the pair from one cell's output to the other
+cell's output, which changes one connection and no cell.
+
+Synthesis keeps the 16 cells and their nets, the floorplan sets them
+dont_touch before the flow's dead-logic removal and tie repair, and the island
+step places each pair fixed and abutting in one row beside the read-data
+register of its bit. In release 1.5 the 16 cells lie within 0.9 by 5.1 um
+beside the AHB-Lite slave.
+
+ID's revision names the function. Releases 1.3, 1.4 and 1.5 all read 0x02
+while their layouts and scan chains differ, so test patterns belong to a
+layout and each hand-off carries its chain list. A metal fix that changes the
+function also changes the revision, by metal.
+
+Metal-only fixes
+----------------
+
+A metal-only fix keeps what sign-off's frozen check calls the base layers: the
+same cells in the same places, fill included. It connects spare cells, lifts
+dont_touch only on the cells that it connects, destroys and reroutes only the
+nets whose pins change, and runs no repair and inserts no antenna diode,
+because either would add or change cells. Every fix must hold the bars at
+888.8 ps. A fix that would take a path at 833.3 ps below its bars is signed off
+at 888.8 ps alone, and its notes say so.
+
+
 Verification
 ============
 

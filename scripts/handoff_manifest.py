@@ -43,6 +43,21 @@ FILES = [
     ("attn_cluster_virus.saif", "Power-virus activity of the final netlists",
      "``handoff-activity``, bench run ``+test=virus`` on the gates", ["handoff_activity", "handoff_saif"]),
 ]
+# The base of release 1.5 also hands off the 888.8 ps constraints, its scan chains and its spare cells.
+BASE_FILES = [
+    *[(f"attn_cluster_{mode}_1125.sdc", f"Cluster constraints at 888.8 ps, {text} mode, as plain numbers",
+       f"``handoff-sdc``, constraints/cluster_{mode}.sdc read on the netlist and written out",
+       [f"write_sdc_{mode}_1125", "handoff_sdc_1125", f"readback_sdc_{mode}_1125"])
+      for mode, text in (("func", "functional"), ("shift", "scan shift"))],
+    ("attn_cluster_chains.txt", "Scan chains of the cluster, tiles included: chain, position and flop",
+     "``checks-spare``, traced from the final netlists of the sign-off run", ["chain_list_cluster"]),
+    ("attn_tile_chains.txt", "Scan chains of the tile: chain, position and flop",
+     "``checks-spare``, traced from the final netlist of the sign-off run", ["chain_list_tile"]),
+    ("attn_cluster_islands.txt", "Spare islands and revision tie cells of the cluster, with sites and cells",
+     "``islands-cluster`` on the final DEF of the sign-off run", ["islands_cluster"]),
+    ("attn_tile_islands.txt", "Spare islands of the tile, with sites and cells",
+     "``islands-tile`` on the final DEF of the sign-off run", ["islands_tile"]),
+]
 FIGURE = ("IR drop map, copied from doc/figures", "``handoff-files``, copy")
 MANIFEST = "MANIFEST.rst"
 
@@ -74,11 +89,12 @@ def main():
     parser.add_argument("folder", type=Path, help="the hand-off folder")
     parser.add_argument("work", type=Path, help="folder with the checks' results (*.check)")
     parser.add_argument("--activity", type=Path, help="figures of the activity run")
+    parser.add_argument("--base", action="store_true", help="the spare-cell base's hand-off, with its extra files")
     args = parser.parse_args()
 
     checks = read_checks(args.work)
     present = {path.name for path in args.folder.iterdir() if path.is_file()} - {MANIFEST}
-    listed = list(FILES) + [(name, *FIGURE, []) for name in sorted(present)
+    listed = list(FILES) + (BASE_FILES if args.base else []) + [(name, *FIGURE, []) for name in sorted(present)
                             if re.search(r"(^|_)ir(_|\.png$)", name)]
     names = {name for name, *_ in listed}
     problems = []
