@@ -10,3 +10,9 @@ export SPARE_FLOW_DIR = $(abspath $(TILE_SPARE_FLOW_DIR)/../spare)
 export SPARE_GRID = 20
 export SPARE_ISLANDS = 15
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_SPARE_FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# With the islands the tree builder aimed its leaves at the libraries' 37.5 ps slew and cut the registers into
+# clusters of 20 to 30: 221 buffers, 25 ps more insertion delay at SS and 0.49 mW more clock power at the
+# virus than release 1.4's tile, whose leaves took 40 registers at up to 51 ps. The leaves aim at 50 ps.
+export CTS_ARGS = -max_skew 20 -sink_clustering_size 40 -max_slew 50 -buf_list {$(TILE_POWER_CLOCK_BUFFERS)}
