@@ -315,6 +315,79 @@ test pins are timed against both clocks, with 200 ps outside the cluster for
 ``scan_in``, ``scan_en`` and ``test_mode`` and 300 ps for ``scan_out``.
 
 
+Spare cells and one base for both grades
+========================================
+
+Release 1.5 is one set of base layers for both grades. It is release 1.3's
+function, ports, pins and cycle behaviour, laid out once at both levels for
+833.3 ps and signed off at 833.3 ps and at 888.8 ps. The chip takes its base
+layers once and runs them at either clock. The two grades differ only in the
+clock and in the timing views that go with it: the Liberty views, the
+constraints and the power. The GDS, the abstracts, the netlists and the
+parasitics are the same files for both.
+
+Spare-cell islands stand at both levels, and the revision byte of ID comes
+from tie cells, so a later fix of function changes only wires, vias and the
+spare cells that it uses. The specification (section Spare cells and
+revision) gives the cells of an island and why each is there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Level
+     - Islands
+     - Where
+     - Clock
+   * - Tile
+     - 15
+     - a 20 um grid over the L-shape, none in the notch
+     - ``clk``
+   * - Top, west strip
+     - 4
+     - about 40 um apart, island 2 beside the AHB-Lite slave
+     - island 2 on ``hclk``, the others on ``clk``
+   * - Top, east strip
+     - 5
+     - about 36 um apart, beside the east edges and normalizers
+     - ``clk``
+   * - Top, north and south strips
+     - 8 each
+     - about 48 um apart
+     - ``clk``
+   * - Top, revision pairs
+     - 8 pairs
+     - abutting, beside the ID read-data register in the west strip
+     - none (tie cells)
+
+Each hand-off of the base lists every island with its cells and sites
+(``attn_tile_islands.txt``, ``attn_cluster_islands.txt``) and every scan chain
+with its flops in order (``attn_tile_chains.txt``, ``attn_cluster_chains.txt``).
+The spare flops sit in the chains, so test patterns of the base differ from
+those of releases 1.3 and 1.4 although ID reads 0x46410702 on all three.
+
+A metal-only fix goes in this order:
+
+#. The change is written as an RTL patch, with the new revision in
+   ``attn_revision``'s parameter, and the bench is run on the patched copy.
+#. The change is drawn by the fix stage on the routed databases of both
+   levels. It connects spare cells and moves revision nets, lifts
+   ``dont_touch`` only on the cells that it connects, destroys and reroutes
+   only the nets whose pins change, and runs no repair and inserts no antenna
+   diode.
+#. Each level is signed off with a ``[frozen]`` table that keeps the base
+   layers (the same cells in the same places, fill too), the pins and the
+   outline, so ``cells_added`` and ``cells_moved`` are 0. The final netlist is
+   proved equal to the patched RTL.
+#. Every fix is signed off at 888.8 ps. It is signed off at 833.3 ps as well
+   where it keeps that clock's bars. A fix that cannot keep them is signed off
+   at 888.8 ps alone, its notes say so, and dies with that revision run the
+   1.125 GHz grade only.
+
+A trial of this order on scratch copies of the base is in the run record
+"Trial metal-only fix of the spare-cell base". It is not released.
+
+
 Hand-off views
 ==============
 
