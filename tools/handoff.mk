@@ -79,11 +79,11 @@ HANDOFF_MANIFEST_FLAGS ?=
 handoff-sdc:
 	@status=0; \
 	for mode in func shift; do \
-	  export HANDOFF_CHECK=write_sdc_$$mode$(HANDOFF_SDC_SUFFIX) \
+	  export HANDOFF_CHECK=write_sdc_$${mode}$(HANDOFF_SDC_SUFFIX) \
 	    HANDOFF_MODE_SDC=$(PROJECT_DIR)/constraints/$(HANDOFF_SDC_PREFIX)_$$mode.sdc \
-	    HANDOFF_SDC=$(HANDOFF)/attn_cluster_$$mode$(HANDOFF_SDC_SUFFIX).sdc HANDOFF_NETLIST=$(HANDOFF)/attn_cluster.v \
+	    HANDOFF_SDC=$(HANDOFF)/attn_cluster_$${mode}$(HANDOFF_SDC_SUFFIX).sdc HANDOFF_NETLIST=$(HANDOFF)/attn_cluster.v \
 	    HANDOFF_TILE_LIB=$(HANDOFF)/attn_tile_slow.lib HANDOFF_SENSOR_LIB=$(HANDOFF)/thermal_sensor_ss.lib; \
-	  $(call handoff_session,write_sdc_$$mode$(HANDOFF_SDC_SUFFIX),flow/handoff/write_sdc.tcl,$(HANDOFF_ALLOW_TIMING)); \
+	  $(call handoff_session,write_sdc_$${mode}$(HANDOFF_SDC_SUFFIX),flow/handoff/write_sdc.tcl,$(HANDOFF_ALLOW_TIMING)); \
 	done; \
 	$(HANDOFF_PYTHON) $(PROJECT_DIR)/scripts/handoff_checks.py sdc --name handoff_sdc$(HANDOFF_SDC_SUFFIX) \
 	  --out $(HANDOFF_WORK)/handoff_sdc$(HANDOFF_SDC_SUFFIX).check \
@@ -95,10 +95,10 @@ handoff-sdc:
 views-check-sdc:
 	@status=0; \
 	for mode in func shift; do \
-	  export READBACK_CHECK=readback_sdc_$$mode$(HANDOFF_SDC_SUFFIX) READBACK_TOP=attn_cluster \
+	  export READBACK_CHECK=readback_sdc_$${mode}$(HANDOFF_SDC_SUFFIX) READBACK_TOP=attn_cluster \
 	    READBACK_NETLIST=$(HANDOFF)/attn_cluster.v READBACK_LIBS="$(HANDOFF)/attn_tile_slow.lib $(HANDOFF)/thermal_sensor_ss.lib" \
-	    READBACK_SDC=$(HANDOFF)/attn_cluster_$$mode$(HANDOFF_SDC_SUFFIX).sdc READBACK_SPEFS=; \
-	  $(call handoff_session,readback_sdc_$$mode$(HANDOFF_SDC_SUFFIX),flow/handoff/read_constraints.tcl,$(HANDOFF_ALLOW_TIMING)); \
+	    READBACK_SDC=$(HANDOFF)/attn_cluster_$${mode}$(HANDOFF_SDC_SUFFIX).sdc READBACK_SPEFS=; \
+	  $(call handoff_session,readback_sdc_$${mode}$(HANDOFF_SDC_SUFFIX),flow/handoff/read_constraints.tcl,$(HANDOFF_ALLOW_TIMING)); \
 	done; \
 	exit $$status
 
@@ -120,7 +120,9 @@ HANDOFF_SENSOR_LIBS = $(foreach corner,ss tt ff,$(HANDOFF)/thermal_sensor_$(corn
 
 views-check:
 	mkdir -p $(HANDOFF_WORK)
-	rm -f $(HANDOFF_WORK)/readback_*.check $(HANDOFF_WORK)/handoff_gds.check $(HANDOFF_WORK)/handoff_saif.check
+	rm -f $(addprefix $(HANDOFF_WORK)/,$(addsuffix .check,readback_attn_cluster readback_attn_tile \
+	  readback_thermal_sensor readback_sdc_func readback_sdc_shift readback_spef_cluster readback_spef_tile \
+	  handoff_gds handoff_saif))
 	@status=0; \
 	export READBACK_CELL=attn_cluster READBACK_LEF=$(HANDOFF)/attn_cluster.lef READBACK_LIBS="$(HANDOFF_CLUSTER_LIBS)" \
 	  READBACK_SUPPLY_LAYER=M9 READBACK_BUMP_PITCH=50 READBACK_BUMP_PAD=16; \
