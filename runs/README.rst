@@ -635,3 +635,36 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,779 / 2,812 / 2,928 / 3,670 / 2,928 / 2,928 / 3,713 / 2,964
      - signoff_release_1_4.rst
+   * - Tile of the spare-cell base, A, whole sign-off at 833.3 ps
+     - 57135dd
+     - tile_spare_1200
+     - GDS; 27 checks pass; goals fails on power, 13.615 mW against 13.38 mW, from a clock tree of 221 buffers
+     - +37.0
+     - 0
+     - +6.7
+     - 0
+     - 0 beyond stock
+     - 3,747
+     - spare_base.rst
+   * - Tile of the spare-cell base, B, leaves aimed at 50 ps, whole sign-off at 833.3 and 888.8 ps
+     - 6353aeb
+     - tile_spare_1200, tile_spare_1125
+     - GDS; 28 checks pass at each clock; record fails, as in every development run; 13.08 and 12.30 mW
+     - +34.1 / +41.4
+     - 0
+     - +7.6
+     - 0
+     - 0 beyond stock
+     - 3,738
+     - spare_base.rst
+   * - Top of the spare-cell base, B, whole sign-off at 833.3 and 888.8 ps
+     - 6353aeb
+     - cluster_spare_1200, cluster_spare_1125
+     - GDS; 28 checks pass at each clock; levels fails on the tile's development report, and record; 123.88 and 116.44 mW; own checks pass at both clocks
+     - +25.1 / +80.6
+     - 0
+     - +8.7
+     - 2 tracks over the adjusted capacity, none short
+     - 0 beyond stock
+     - 3,056
+     - spare_base.rst
