@@ -14,6 +14,7 @@ include tools/eco.mk
 include tools/cluster_power.mk
 include tools/recode.mk
 include tools/spare.mk
+include tools/spare_fix.mk
 
 .PHONY: test ci model-test function function-tile function-cluster function-eco function-recode early early-tile early-cluster \
   floorplan-check cluster-floorplan-check tile-placed-check signoff views
@@ -664,9 +665,9 @@ islands-cluster:
 	  --lef $(TILE_SPARE_BUILD)/attn_tile.lef --islands $(SPARE_CLUSTER_ISLANDS) --revision \
 	  --report $(ISLANDS_OUT)/islands_cluster.txt
 
-# The islands' check on small layouts of its own, good and faulty
+# The islands' check and the trial fix's base-layer comparison on small layouts of their own, good and faulty
 islands-selftest:
-	$(PYTHON) -m pytest -q tests/test_check_islands.py
+	$(PYTHON) -m pytest -q tests/test_check_islands.py tests/test_compare_base_layers.py
 
 # The base's top is synthesized from the patched copy against the base's tile views and laid out anew. Every
 # top target has a twin for it, such as cluster-spare-place.
