@@ -3,7 +3,8 @@ Furlong-ATTN
 ============
 
 Furlong-ATTN is an eight-tile online-softmax attention cluster in ASAP7 at
-1.125 GHz, with seven keys per block, and a 1.2 GHz grade of the same cluster.
+1.125 GHz, with seven keys per block, a 1.2 GHz grade of the same cluster, and
+one base layout for both grades with spare cells for metal-only fixes.
 
 * `Specification <specification.rst>`_ covers the arithmetic, the tile and
   top pipelines, the floorplan, the clocks and the budgets.
@@ -27,3 +28,7 @@ Furlong-ATTN is an eight-tile online-softmax attention cluster in ASAP7 at
 * `Release 1.4 <release_1.4.rst>`_ names the commit of the release run and
   gives the 1.2 GHz grade, laid out again at both levels for 833.3 ps, beside
   release 1.3 at 1.125 GHz, with its status and hand-off views.
+* `Release 1.5 <release_1.5.rst>`_ names the commit of the release run and
+  gives the spare-cell base, one layout for both grades with spare-cell
+  islands and a revision byte that metal can change, signed off at 833.3 ps
+  and 888.8 ps beside releases 1.3 and 1.4.

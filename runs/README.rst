@@ -668,3 +668,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,056
      - spare_base.rst
+   * - Trial metal-only fix of the base, both levels, frozen, routing, DRC, LVS and slack at 888.8 ps
+     - 44804a8, on layouts B
+     - tile_spare_trial, cluster_spare_trial
+     - GDS; frozen passes (base layers, pins, outline; 0 cells added, removed, moved or resized; 5 and 8 nets rerouted); routing, DRC, LVS and slack pass; goals lack the figures of the checks left out
+     - +42.5 / +80.6
+     - 0
+     - +7.6 / +8.7
+     - --
+     - 0 beyond stock
+     - --
+     - spare_trial_fix.rst
