@@ -42,6 +42,10 @@ port budgets, the latencies and the register map are the same, so either grade
 goes into the same slot unchanged. The grade's GDS and netlists are its own
 layout and replace release 1.3's together with its views.
 
+Release 1.5 is one base layout for both grades, with spare cells for
+metal-only fixes (section Spare cells and one base for both grades). Its
+abstracts equal those of 1.0 as well (``views-pins`` in ``make views-spare``).
+
 
 Pins
 ====
@@ -241,6 +245,30 @@ does not use itself.
      - 1.59%
      - 1.62%
      - 3%
+   * - Release 1.5 at 833.3 ps: tile, 13.08 mW each
+     - 0.402%
+     - 0.354%
+     - 0.5%
+   * - Release 1.5 at 833.3 ps: top, 123.88 mW the cluster
+     - 1.061%
+     - 0.932%
+     - 1.9%
+   * - Release 1.5 at 833.3 ps: both, at 1.25 times the power
+     - 1.83%
+     - 1.61%
+     - 3%
+   * - Release 1.5 at 888.8 ps: tile, 12.30 mW each
+     - 0.377%
+     - 0.332%
+     - 0.5%
+   * - Release 1.5 at 888.8 ps: top, 116.44 mW the cluster
+     - 0.998%
+     - 0.874%
+     - 1.9%
+   * - Release 1.5 at 888.8 ps: both, at 1.25 times the power
+     - 1.72%
+     - 1.51%
+     - 3%
 
 The power is that of the bench's ``+test=virus`` run on the final netlists,
 with every clock gate forced open. It includes 0.07 mW in each tile for the
@@ -257,7 +285,9 @@ release 1.0 sat at a leaf clock buffer, and the top's maps before and after
 its hot-spot fixes (``cluster_ir_spots_*.png``) are in the hand-off folder.
 The 1.2 GHz grade keeps the same grid and bumps; its figures come from its own
 release run at 8de2501, and its hand-off carries the maps of its own layouts
-(``tile_1200_ir.png``, ``cluster_1200_ir.png``).
+(``tile_1200_ir.png``, ``cluster_1200_ir.png``). Release 1.5 keeps the grid and bumps too; its figures
+come from its release run at 6dadfa4, and its hand-off carries the maps of
+its 833.3 ps runs (``tile_spare_ir.png``, ``cluster_spare_ir.png``).
 
 
 Thermal sensors
