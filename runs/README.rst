@@ -679,3 +679,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - --
      - spare_trial_fix.rst
+   * - make signoff and make views, release 1.5, release run from a clean checkout
+     - 6dadfa4
+     - the eight configurations of releases 1.0 to 1.4, tile_spare_1200, tile_spare_1125, cluster_spare_1200, cluster_spare_1125
+     - the four base configurations PASS, and tile, tile_power, cluster_recode, tile_1200 and cluster_1200; cluster and cluster_power OPEN on their tool rows; cluster_eco1 FAIL on a mutants run that the sign-off command's runner could not start (Text file busy), OPEN when run again alone; own checks of every release pass; views-spare and the five other views exit 0; 10,269 s
+     - +34.1 / +41.4 / +25.1 / +80.6 (base)
+     - 0
+     - +7.6 / +7.6 / +8.7 / +8.7 (base)
+     - 0
+     - 0 beyond stock
+     - 3,738 / 3,738 / 3,056 / 3,056 (base)
+     - signoff_release_1_5.rst

@@ -84,6 +84,40 @@ cluster_recode,setup_slack_ns,0.033737
 cluster_recode,synth_cells,13395
 cluster_recode,timed_endpoints,22160
 cluster_recode,wire_length_um,170768
+cluster_spare_1125,bench_fold_cycles,64
+cluster_spare_1125,bench_keys_per_block,7
+cluster_spare_1125,bench_macs_per_cycle,112
+cluster_spare_1125,cell_area_um2,3056.19
+cluster_spare_1125,core_area_um2,68137
+cluster_spare_1125,die_area_um2,69374.7
+cluster_spare_1125,excepted_endpoints,1978
+cluster_spare_1125,exceptions,15
+cluster_spare_1125,hold_slack_ns,0.008671
+cluster_spare_1125,mac_rate_margin,0
+cluster_spare_1125,max_delays_ns,12.8888
+cluster_spare_1125,period_ns,0.8888
+cluster_spare_1125,power_mw,116.439
+cluster_spare_1125,setup_slack_ns,0.080632
+cluster_spare_1125,synth_cells,13510
+cluster_spare_1125,timed_endpoints,22260
+cluster_spare_1125,wire_length_um,161589
+cluster_spare_1200,bench_fold_cycles,64
+cluster_spare_1200,bench_keys_per_block,7
+cluster_spare_1200,bench_macs_per_cycle,112
+cluster_spare_1200,cell_area_um2,3056.19
+cluster_spare_1200,core_area_um2,68137
+cluster_spare_1200,die_area_um2,69374.7
+cluster_spare_1200,excepted_endpoints,1978
+cluster_spare_1200,exceptions,15
+cluster_spare_1200,hold_slack_ns,0.008671
+cluster_spare_1200,mac_rate_margin,0
+cluster_spare_1200,max_delays_ns,12.8333
+cluster_spare_1200,period_ns,0.8333
+cluster_spare_1200,power_mw,123.884
+cluster_spare_1200,setup_slack_ns,0.025132
+cluster_spare_1200,synth_cells,13510
+cluster_spare_1200,timed_endpoints,22260
+cluster_spare_1200,wire_length_um,161589
 tile,bench_fold_cycles,64
 tile,bench_keys_per_block,7
 tile,bench_macs_per_cycle,112
@@ -129,3 +163,33 @@ tile_power,setup_slack_ns,0.027514
 tile_power,synth_cells,25497
 tile_power,timed_endpoints,14216
 tile_power,wire_length_um,110574
+tile_spare_1125,bench_fold_cycles,64
+tile_spare_1125,bench_keys_per_block,7
+tile_spare_1125,bench_macs_per_cycle,112
+tile_spare_1125,cell_area_um2,3737.77
+tile_spare_1125,core_area_um2,6517.26
+tile_spare_1125,die_area_um2,6561
+tile_spare_1125,excepted_endpoints,0
+tile_spare_1125,exceptions,4
+tile_spare_1125,hold_slack_ns,0.007597
+tile_spare_1125,period_ns,0.8888
+tile_spare_1125,power_mw,12.3001
+tile_spare_1125,setup_slack_ns,0.041428
+tile_spare_1125,synth_cells,25547
+tile_spare_1125,timed_endpoints,14276
+tile_spare_1125,wire_length_um,108610
+tile_spare_1200,bench_fold_cycles,64
+tile_spare_1200,bench_keys_per_block,7
+tile_spare_1200,bench_macs_per_cycle,112
+tile_spare_1200,cell_area_um2,3737.77
+tile_spare_1200,core_area_um2,6517.26
+tile_spare_1200,die_area_um2,6561
+tile_spare_1200,excepted_endpoints,0
+tile_spare_1200,exceptions,4
+tile_spare_1200,hold_slack_ns,0.007597
+tile_spare_1200,period_ns,0.8333
+tile_spare_1200,power_mw,13.084
+tile_spare_1200,setup_slack_ns,0.034096
+tile_spare_1200,synth_cells,25547
+tile_spare_1200,timed_endpoints,14276
+tile_spare_1200,wire_length_um,108610
