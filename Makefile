@@ -23,8 +23,11 @@ include tools/spare_fix.mk
 test: ci
 
 # The testbench runs of each release and the layout steps go side by side, each group in order.
+# The benches with their mutants run ahead of the layouts. Beside all six groups, the sign-off command's mutant
+# runner once failed to start a bench run ("Text file busy").
 ci: model-test check-selftest islands-selftest
-	$(MAKE) -j 6 --output-sync=recurse ci-function ci-function-eco ci-layout ci-power ci-1200 ci-spare
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-function-eco
+	$(MAKE) -j 4 --output-sync=recurse ci-layout ci-power ci-1200 ci-spare
 	@echo "CI: every step passed"
 
 .PHONY: ci-function ci-function-eco ci-layout ci-power ci-1200 ci-spare
