@@ -250,3 +250,6 @@ Still open
 * The surviving mutants of the locked bench (``tb/README.rst``).
 * CI runs the base's tile through the island step and placement only; the tops and routing run in
   ``make signoff``.
+* The sign-off command's mutant runner failed to start a bench run twice ("Text file busy"): in
+  ``cluster_eco1`` in the release run and in ``function-cluster`` of a CI dry run at 9836183, beside all six CI
+  groups. CI now runs the benches ahead of the layouts.

@@ -55,7 +55,9 @@ runner, not a fault of the design or of its bench; the same check passed on the 
 1.4's run and in every earlier one. We ran ``signoff run signoff/cluster_eco1.toml -j 12 --record``
 again alone on the same clone and build right after the views: ``SIGNOFF OPEN cluster_eco1 (not signed off):
 29 passed; open: rtl``, exit 0 in 1,031 s, with ``mutants`` passing (its verdict of release 1.4's run). No
-pending row was added for a check that passes when its runner starts.
+pending row was added for a check that passes when its runner starts. The same error stopped
+``function-cluster`` in a CI dry run at 9836183, where all six CI groups ran side by side; CI now runs its
+benches with their mutants ahead of the layouts (7b5da30 and after).
 
 Every own check of every release passed, and each self-test failed on its bad input as it should (the
 ``CHECK ... FAIL`` lines of the log are those self-tests, each followed by its ``SELFTEST PASS``). ``lock``

@@ -99,7 +99,10 @@ Open, each with its cause:
   `registers` run keeps only 1 to 9 core cycles before its own schedule guard ([tb/README.rst](tb/README.rst)).
 * **Lane output registers stay SLVT**, and **mutants survive** the locked bench ([tb/README.rst](tb/README.rst)).
 * **CI lays out no top and routes no tile.** It runs the tiles of releases 1.2, 1.4 and 1.5 through placement
-  with their checks; no earlier CI run was dropped, and CI took 11 to 13 minutes.
+  with their checks; no earlier CI run was dropped. It runs the benches with their mutants ahead of the layouts.
+* **The sign-off command's mutant runner failed twice to start a bench run** ("Text file busy"), once in
+  `cluster_eco1` in the release run and once in a CI dry run beside all six CI groups. Each configuration
+  passed its `mutants` check when run again; the runner is the command's own, so nothing here retries it.
 
 ## Building and testing
 
