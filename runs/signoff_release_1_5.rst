@@ -57,7 +57,7 @@ again alone on the same clone and build right after the views: ``SIGNOFF OPEN cl
 29 passed; open: rtl``, exit 0 in 1,031 s, with ``mutants`` passing (its verdict of release 1.4's run). No
 pending row was added for a check that passes when its runner starts. The same error stopped
 ``function-cluster`` in a CI dry run at 9836183, where all six CI groups ran side by side; CI now runs its
-benches with their mutants ahead of the layouts (7b5da30 and after).
+benches with their mutants ahead of the layouts (7b5da30 and after), and a dry run at 7b5da30 passed in 768 s.
 
 Every own check of every release passed, and each self-test failed on its bad input as it should (the
 ``CHECK ... FAIL`` lines of the log are those self-tests, each followed by its ``SELFTEST PASS``). ``lock``
