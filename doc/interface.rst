@@ -16,6 +16,13 @@ marked-row counters MARKED0 and MARKED1 and sets the revision in ID to 0x02.
 Ports, streams, latencies, clocks and resets are the same in both releases,
 and a statement that holds for one release only says so.
 
+Release 1.6 changes one rule of the AHB-Lite slave. A write to a read-only
+register (ID, ROWS0, ROWS1, MARKED0 or MARKED1) gets the two-cycle ERROR
+response and has no effect, where earlier releases answer it with OKAY and
+ignore it. ID reads 0x46410703. Reads, writes of CTRL, STATUS and SCRATCH,
+the streams, the clocks and both resets are as in release 1.5, whose
+registers are those of release 1.1.
+
 
 Ports
 =====
@@ -675,10 +682,13 @@ following read sees it.
      - ERROR
      - None.
    * - Address not in the register map (0x018 to 0xFFC in release 1.0,
-       0x020 to 0xFFC in release 1.1)
+       0x020 to 0xFFC from release 1.1)
      - ERROR
      - None.
-   * - ID, read or write
+   * - Write of ID, ROWS0, ROWS1, MARKED0 or MARKED1, from release 1.6
+     - ERROR
+     - None. The core never sees the request.
+   * - ID, read, and before release 1.6 also write
      - OKAY
      - Reads return ID, writes are ignored.
    * - Core-side register while the slave sees the core in reset
@@ -693,9 +703,17 @@ following read sees it.
    * - Write of CTRL, STATUS or SCRATCH
      - OKAY
      - Performed.
-   * - Write of ROWS0 or ROWS1, and in release 1.1 of MARKED0 or MARKED1
+   * - Write of ROWS0 or ROWS1, and from release 1.1 of MARKED0 or
+       MARKED1, before release 1.6
      - OKAY
      - Ignored.
+
+The read-only write is decided from the address phase alone, in the slave's
+own clock domain, so it gets ERROR without a wait state, as an address outside
+the map does. That holds while the core is in reset, while an earlier
+core-side access is still returning its handshake, and in the first cycle
+after either reset ends. In each of these cases the ERROR comes in the same
+cycles as for an address outside the map.
 
 Register map
 ------------
@@ -714,9 +732,10 @@ Register map
      - ID
      - fabric
      - RO
-     - 0x46410701 in 1.0, 0x46410702 in 1.1
+     - 0x46410701 in 1.0, 0x46410702 in 1.1 to 1.5, 0x46410703 in 1.6
      - Bits 31:16 are 0x4641, bits 15:8 are ``KEYS``, bits 7:0 are the
-       revision, 0x01 in release 1.0 and 0x02 in release 1.1.
+       revision, 0x01 in release 1.0, 0x02 in releases 1.1 to 1.5 and 0x03
+       in release 1.6.
    * - 0x04
      - CTRL
      - core
@@ -779,7 +798,9 @@ Register map
      - The normalizer of east row r, bit 16+r.
 
 A STATUS bit is set by its event and cleared by writing 1 to it. Writing 0
-leaves it unchanged. A row counter counts every m word (``s_valid`` with
+leaves it unchanged. A write to a register marked RO is ignored with OKAY
+before release 1.6 and answered with ERROR from release 1.6, as the table of
+responses gives. A row counter counts every m word (``s_valid`` with
 ``s_first``) at its east pins, whatever its count or mark.
 
 Marked-row counters (release 1.1)
@@ -862,10 +883,17 @@ Concurrent requests
      - The counter is cleared.
    * - Write of CTRL while streams flow
      - Takes effect in the core cycle of the access and changes power only.
-   * - Address phase while the previous core-side access is still
-       returning its handshake to idle
+   * - Address phase of a core-side access while the previous core-side
+       access is still returning its handshake to idle
      - Held with ``ahb_hreadyout`` low until the handshake is idle.
        Accesses are performed in bus order.
+   * - Write of a read-only register while the previous core-side access is
+       still returning its handshake to idle (release 1.6)
+     - ERROR at once, without waiting for the handshake. The handshake
+       completes as usual and the core never sees the refused write.
+   * - Write of a read-only register while the core is in reset
+       (release 1.6)
+     - ERROR, as in every other case, with no effect.
    * - Core reset while an access waits
      - ERROR. A write may or may not have been performed, but the core reset
        leaves the register at its reset value either way.
@@ -916,9 +944,12 @@ three cycles and the reset is then stretched by at least 16 cycles.
    * - AHB access to a core-side register
      - ERROR, including a transfer that was already waiting.
      - ERROR while the slave still sees the core in reset, then normal.
-   * - AHB access to ID
+   * - AHB read of ID, and before release 1.6 also a write
      - OKAY.
      - OKAY.
+   * - AHB write to a read-only register (release 1.6)
+     - ERROR, without a wait state.
+     - ERROR, without a wait state, from the first cycle after the reset.
 
 A core-side access whose address phase lies between the fall of ``rst_n`` and
 8 ``hclk`` cycles after its rise gets ERROR. One whose address phase comes 16
@@ -958,3 +989,5 @@ The slave's synchronized reset ends two to three ``hclk`` cycles after
 that this reset does not clear. The slave holds ``ahb_hreadyout`` low until
 its reset has ended and then completes the transfer as usual, so an access in
 the first cycle after ``hresetn`` rises is neither lost nor answered early.
+In release 1.6 a write to a read-only register in that cycle waits in the
+same way, two or three cycles, and then gets ERROR with no effect.

@@ -668,7 +668,12 @@ access crosses with a four-phase handshake.
    ``req``.
 4. The core sees ``req`` low and drops ``ack``.
 
-The slave starts a transfer only when ``req`` and ``ack`` are both low. Each
+The slave starts a transfer only when ``req`` and ``ack`` are both low.
+In release 1.6 the slave also refuses a write to a read-only register (ID,
+ROWS0, ROWS1, MARKED0, MARKED1) in its idle state, from the captured address
+phase (``phase_addr[4:2]`` and ``phase_write``), with the same ERROR response
+as an address outside the map. No request is raised, so the core never sees
+it, and the decision needs neither the handshake nor the core's reset. Each
 side aborts when it sees the other side's synchronized reset. The slave then
 ends a waiting transfer with ERROR and drops ``req``, and the core drops
 ``ack``. The core accepts only a request that rises after its own reset has
