@@ -15,6 +15,7 @@ include tools/cluster_power.mk
 include tools/recode.mk
 include tools/spare.mk
 include tools/spare_fix.mk
+include tools/metal.mk
 
 .PHONY: test ci model-test function function-tile function-cluster function-eco function-recode early early-tile early-cluster \
   floorplan-check cluster-floorplan-check tile-placed-check signoff views
@@ -26,13 +27,17 @@ test: ci
 # The benches with their mutants run ahead of the layouts. Beside all six groups, the sign-off command's mutant
 # runner once failed to start a bench run ("Text file busy").
 ci: model-test check-selftest islands-selftest
-	$(MAKE) -j 2 --output-sync=recurse ci-function ci-function-eco
+	$(MAKE) -j 3 --output-sync=recurse ci-function ci-function-eco ci-function-metal SIGNOFF_JOBS=5
 	$(MAKE) -j 4 --output-sync=recurse ci-layout ci-power ci-1200 ci-spare
 	@echo "CI: every step passed"
 
-.PHONY: ci-function ci-function-eco ci-layout ci-power ci-1200 ci-spare
+.PHONY: ci-function ci-function-eco ci-function-metal ci-layout ci-power ci-1200 ci-spare
 ci-function:
 	$(MAKE) -j 1 function-tile function-cluster
+
+# Release 1.6's bench, with the read-only writes, its mutants and coverage on the patched copy
+ci-function-metal:
+	$(MAKE) -j 1 function-metal
 
 # Release 1.1's bench with mutants and coverage, and the locked bench alone on release 1.3's recoded copy
 ci-function-eco:
@@ -91,6 +96,14 @@ function-recode: recode-sources
 	$(SIGNOFF) run signoff/cluster_recode.toml --only $(FUNCTION_RECODE_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/cluster_recode.function
 
+# Release 1.6 on its patched copy: its own bench patch on the locked bench, with mutants and coverage
+FUNCTION_METAL_CHECKS ?= $(FUNCTION_CHECKS)
+
+.PHONY: function-metal
+function-metal: metal-sources
+	$(SIGNOFF) run signoff/cluster_metal_1200.toml --only $(FUNCTION_METAL_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/cluster_metal_1200.function
+
 # Constraints and taps of every level before routing
 early: early-tile early-cluster
 
@@ -122,7 +135,7 @@ cluster-floorplan-check: early-cluster
 	$(PYTHON) scripts/check_cluster_floorplan.py $(BUILD_DIR)/cluster/placed.def $(TILE_BUILD)/attn_tile.lef \
 	  flow/cluster/config.mk
 
-# Releases 1.0 to 1.5 from a clean checkout to GDS, then sign-off and the project's own checks of each
+# Releases 1.0 to 1.6 from a clean checkout to GDS, then sign-off and the project's own checks of each
 # Each level is built with its abstract and timing views before its sign-off run, so that the hand-off targets
 # find every file and take the judged GDS as it is.
 # Every step runs even when an earlier one fails, so that one call shows every miss; the call fails at the end.
@@ -163,6 +176,12 @@ signoff:
 	$(SIGNOFF) run signoff/cluster_spare_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/cluster_spare_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks-spare || status=1; \
+	$(MAKE) metal-sources cluster-metal-synth || status=1; \
+	$(MAKE) cluster-metal-global || status=1; \
+	$(MAKE) cluster-metal-views || status=1; \
+	$(SIGNOFF) run signoff/cluster_metal_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/cluster_metal_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k checks-metal || status=1; \
 	exit $$status
 
 # The project's own checks on release 1.1: the same scripts on the ECO's final netlist, layout and parasitics,
@@ -648,6 +667,7 @@ SPARE_TILE_REACH = 15
 ISLANDS_TILE_DEF ?= $(TILE_SPARE_BUILD)/placed.def
 ISLANDS_CLUSTER_DEF ?= $(CLUSTER_SPARE_BUILD)/placed.def
 ISLANDS_OUT ?= $(BUILD_DIR)/checks_spare
+ISLANDS_FLAGS ?=
 
 .PHONY: tile-spare-floorplan-check early-tile-spare islands-tile islands-cluster islands-selftest
 tile-spare-floorplan-check:
@@ -665,12 +685,13 @@ islands-tile:
 islands-cluster:
 	mkdir -p $(ISLANDS_OUT)
 	$(PYTHON) scripts/check_islands.py --name islands_cluster --def $(ISLANDS_CLUSTER_DEF) \
-	  --lef $(TILE_SPARE_BUILD)/attn_tile.lef --islands $(SPARE_CLUSTER_ISLANDS) --revision \
+	  --lef $(TILE_SPARE_BUILD)/attn_tile.lef --islands $(SPARE_CLUSTER_ISLANDS) --revision $(ISLANDS_FLAGS) \
 	  --report $(ISLANDS_OUT)/islands_cluster.txt
 
-# The islands' check and the trial fix's base-layer comparison on small layouts of their own, good and faulty
+# The islands' check, the trial fix's base-layer comparison and the metal fix's layer comparison on small
+# layouts of their own, good and faulty
 islands-selftest:
-	$(PYTHON) -m pytest -q tests/test_check_islands.py tests/test_compare_base_layers.py
+	$(PYTHON) -m pytest -q tests/test_check_islands.py tests/test_compare_base_layers.py tests/test_compare_gds_layers.py
 
 # The base's top is synthesized from the patched copy against the base's tile views and laid out anew. Every
 # top target has a twin for it, such as cluster-spare-place.
@@ -812,5 +833,171 @@ views-spare: have-tile-views have-cluster-views spare-sources
 	for step in handoff-activity views-check views-pins views-pins-selftest views-corners views-corners-selftest \
 	  views-signed views-signed-selftest; do \
 	  $(MAKE) $$step $(HANDOFF_SPARE) || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.6: writes to read-only registers answered with ERROR, made in metal on release 1.5's routed top
+# The tile is release 1.5's. The fix's stages, its synthesis of the patched copy and its views are in the make
+# include of the flow's commands; the targets below judge it.
+
+# Layers of the fixed GDS against release 1.5's: only metal and via layers may change, and each one that did is
+# named. The self-test adds a shape on a base layer to a copy of the fixed GDS.
+METAL_GDS_CHECK = $(BUILD_DIR)/checks_metal
+METAL_GDS ?= $(CLUSTER_METAL_BUILD)/final.gds
+
+.PHONY: metal-gds-layers metal-gds-layers-selftest
+metal-gds-layers:
+	mkdir -p $(METAL_GDS_CHECK)
+	$(HANDOFF_KLAYOUT_PYTHON) scripts/compare_gds_layers.py --base $(CLUSTER_SPARE_BUILD)/final.gds --fixed $(METAL_GDS) \
+	  --top attn_cluster --report $(METAL_GDS_CHECK)/layers_changed.txt
+
+metal-gds-layers-selftest:
+	mkdir -p $(METAL_GDS_CHECK)
+	$(HANDOFF_KLAYOUT_PYTHON) scripts/compare_gds_layers.py --base $(CLUSTER_SPARE_BUILD)/final.gds \
+	  --fixed $(CLUSTER_METAL_BUILD)/final.gds --top attn_cluster --selftest-copy $(METAL_GDS_CHECK)/base_layer_changed.gds
+	if $(MAKE) -s metal-gds-layers METAL_GDS=$(METAL_GDS_CHECK)/base_layer_changed.gds \
+	  METAL_GDS_CHECK=$(METAL_GDS_CHECK)/selftest; \
+	then echo "SELFTEST FAIL gds_layers passed a base layer changed"; exit 1; \
+	else echo "SELFTEST PASS gds_layers failed on a base layer changed"; fi
+
+# The project's own checks on the fixed top at each clock: the same scripts on the fixed top's final netlist,
+# layout and parasitics from that clock's sign-off run, with release 1.5's tile from its own runs
+metal_check_settings = CHECK_BUILD=$(BUILD_DIR)/checks_metal_$(1) HOLD_BUDGET_PS=-12 CHECK_SDC_PREFIX=$(2) \
+  TILE_DESIGN=$(SPARE_SIGNOFF)/tile_spare_$(1)/layout/final.def \
+  TILE_NETLIST_FINAL=$(SPARE_SIGNOFF)/tile_spare_$(1)/layout/final.v \
+  TILE_SPEF=$(SPARE_SIGNOFF)/tile_spare_$(1)/parasitics/CORNER.spef TILE_LEF=$(TILE_SPARE_BUILD)/attn_tile.lef \
+  CLUSTER_DESIGN=$(SPARE_SIGNOFF)/cluster_metal_$(1)/layout/final.def \
+  CLUSTER_NETLIST_FINAL=$(SPARE_SIGNOFF)/cluster_metal_$(1)/layout/final.v \
+  CLUSTER_SPEF=$(SPARE_SIGNOFF)/cluster_metal_$(1)/parasitics/CORNER.spef \
+  SCAN_SPARE_FLOPS_TILE=$(SPARE_TILE_FLOPS) SCAN_SPARE_FLOPS_CLUSTER=$(SPARE_CHAINED_FLOPS) \
+  FOURSTATE_SOURCES="$(METAL_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv, \
+    $(patsubst $(PROJECT_DIR)/rtl/%,$(METAL_SOURCES)/rtl/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+    $(METAL_SOURCES)/rtl/attn_revision.sv)"
+
+# The spares that the fix uses, and revision 0x03
+METAL_USED_SPARES = spare_2_xor,spare_2_nand_0,spare_2_aoi,spare_2_nor_0,spare_2_inv_0
+METAL_REVISION = 0x03
+
+# No flop is used, so the top's chains, traced through the fixed netlist, must equal release 1.5's list.
+METAL_CHAINS ?= $(BUILD_DIR)/checks_metal_1200/scan_cluster/chain_list.txt
+METAL_BASE_CHAINS = $(BUILD_DIR)/checks_spare_1200/scan_cluster/chain_list.txt
+
+.PHONY: checks-metal checks-metal-1200 checks-metal-1125 metal-chains metal-chains-selftest islands-metal
+checks-metal-1200: metal-sources
+	$(MAKE) -k check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(call metal_check_settings,1200,cluster_1200)
+
+checks-metal-1125: metal-sources
+	$(MAKE) -k check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(call metal_check_settings,1125,cluster)
+
+metal-chains:
+	@if [ -f $(METAL_CHAINS) ] && [ -f $(METAL_BASE_CHAINS) ] && cmp -s $(METAL_CHAINS) $(METAL_BASE_CHAINS); then \
+	  echo "CHECK chain_list_base PASS $$(wc -l < $(METAL_CHAINS)) flops in the same chains and order as release 1.5"; \
+	else echo "CHECK chain_list_base FAIL the top's chains differ from release 1.5's list, or a list is missing"; exit 1; fi
+
+# The comparison must fail on a copy of the list with two flops swapped.
+metal-chains-selftest:
+	mkdir -p $(BUILD_DIR)/checks_metal
+	awk 'NR == 2 { held = $$0; next } NR == 3 { print; print held; next } { print }' $(METAL_CHAINS) \
+	  > $(BUILD_DIR)/checks_metal/swapped_chains.txt
+	if $(MAKE) -s metal-chains METAL_CHAINS=$(BUILD_DIR)/checks_metal/swapped_chains.txt; \
+	then echo "SELFTEST FAIL chain_list_base passed two flops swapped"; exit 1; \
+	else echo "SELFTEST PASS chain_list_base failed on two flops swapped"; fi
+
+islands-metal:
+	$(MAKE) islands-cluster ISLANDS_CLUSTER_DEF=$(SPARE_SIGNOFF)/cluster_metal_1200/layout/final.def \
+	  ISLANDS_FLAGS="--revision-value $(METAL_REVISION) --expect-used $(METAL_USED_SPARES)"
+
+checks-metal: metal-sources
+	status=0; \
+	$(MAKE) checks-metal-1200 || status=1; \
+	$(MAKE) checks-metal-1125 || status=1; \
+	$(MAKE) check-fourstate $(call metal_check_settings,1200,cluster_1200) || status=1; \
+	for step in metal-chains metal-chains-selftest islands-metal metal-gds-layers metal-gds-layers-selftest; do \
+	  $(MAKE) $$step || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off of release 1.6, in a folder of its own: the fixed top's GDS, abstract, netlist and timing views, the
+# parasitics and IR map of its 833.3 ps sign-off run, the constraints of both clocks, the power-virus activity
+# of the patched copy's bench, the chain lists, the islands' list with the spares that the fix used, the change
+# file and the layers that changed. The tile's files are release 1.5's. The top's abstract must equal release
+# 1.5's, and both abstracts' pins those of 1.0.
+HANDOFF_METAL_DIR = $(BUILD_DIR)/handoff_metal
+HANDOFF_METAL_WORK = $(BUILD_DIR)/handoff_metal_work
+FIGURES_METAL ?= $(BUILD_DIR)/figures_metal
+HANDOFF_METAL = HANDOFF=$(HANDOFF_METAL_DIR) HANDOFF_WORK=$(HANDOFF_METAL_WORK) \
+  HANDOFF_CLUSTER=$(CLUSTER_METAL_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_metal_1200 \
+  HANDOFF_TILE=$(TILE_SPARE_BUILD) HANDOFF_TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_spare_1200 HANDOFF_SOURCES=$(METAL_SOURCES) \
+  HANDOFF_SDC_PREFIX=cluster_1200 HANDOFF_POWER_REPORT=$(BUILD_DIR)/signoff/tile_spare_1200/report.json \
+  HANDOFF_FIGURES="$(FIGURES_SPARE)/tile_spare_ir.png $(FIGURES_METAL)/cluster_metal_ir.png" \
+  PINS_CLUSTER_LEF=$(CLUSTER_METAL_BUILD)/attn_cluster.lef PINS_TILE_LEF=$(TILE_SPARE_BUILD)/attn_tile.lef \
+  HANDOFF_SIGNED_REPORT=$(BUILD_DIR)/signoff/cluster_metal_1200/report.json HANDOFF_SIGNED_CLUSTER=build/cluster_metal \
+  HANDOFF_SIGNED_TILE=build/tile_spare HANDOFF_MANIFEST_FLAGS="--base --metal"
+
+.PHONY: views-metal figures-metal figures-metal-ir handoff-metal-lists
+figures-metal-ir:
+	mkdir -p $(FIGURES_METAL)
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/cluster_metal_1200/ir $(FIGURES_METAL)/cluster_metal_ir.png \
+	  --title "Cluster of release 1.6 at the power virus, 833.3 ps, TT"
+
+# The fixed top's layout, for the documents
+figures-metal: figures-metal-ir
+	$(MAKE) cluster-picture CLUSTER_NAME=cluster_metal TILE_VIEWS=$(TILE_SPARE_BUILD) CLUSTER_PICTURE=final \
+	  CLUSTER_PICTURE_WIDTH=1200
+	cp $(CLUSTER_METAL_BUILD)/final.png $(FIGURES_METAL)/cluster_metal_final.png
+	$(PYTHON) scripts/islands_picture.py $(CLUSTER_METAL_BUILD)/final.def $(FIGURES_METAL)/cluster_metal_islands.png \
+	  --width 12 --title "Top of release 1.6: spare islands and revision tie cells"
+
+# Chain lists, islands' lists, change file and layers, each with its check's result
+handoff-metal-lists:
+	mkdir -p $(HANDOFF_METAL_WORK)
+	status=0; \
+	for pair in $(BUILD_DIR)/checks_metal_1200/scan_cluster/chain_list.txt:attn_cluster_chains.txt \
+	  $(BUILD_DIR)/checks_spare_1200/scan_tile/chain_list.txt:attn_tile_chains.txt \
+	  $(METAL_CHANGES):attn_cluster_changes.txt; do \
+	  if [ -f $${pair%%:*} ]; then cp $${pair%%:*} $(HANDOFF_METAL_DIR)/$${pair##*:}; \
+	  else echo "handoff-metal-lists: no $${pair%%:*}, run make checks-spare checks-metal"; status=1; fi; \
+	done; \
+	$(MAKE) -s metal-chains > $(HANDOFF_METAL_WORK)/chain_list_base.check || status=1; \
+	$(MAKE) -s islands-tile ISLANDS_OUT=$(HANDOFF_METAL_WORK) \
+	  ISLANDS_TILE_DEF=$(BUILD_DIR)/signoff/tile_spare_1200/layout/final.def > $(HANDOFF_METAL_WORK)/islands_tile.check || status=1; \
+	$(MAKE) -s islands-metal ISLANDS_OUT=$(HANDOFF_METAL_WORK) > $(HANDOFF_METAL_WORK)/islands_cluster.check || status=1; \
+	$(MAKE) -s metal-gds-layers METAL_GDS=$(HANDOFF_METAL_DIR)/attn_cluster.gds METAL_GDS_CHECK=$(HANDOFF_METAL_WORK) \
+	  > $(HANDOFF_METAL_WORK)/gds_layers.check || status=1; \
+	grep -h '^CHECK' $(addprefix $(HANDOFF_METAL_WORK)/,chain_list_base.check islands_tile.check islands_cluster.check \
+	  gds_layers.check); \
+	cp $(HANDOFF_METAL_WORK)/islands_tile.txt $(HANDOFF_METAL_DIR)/attn_tile_islands.txt || status=1; \
+	cp $(HANDOFF_METAL_WORK)/islands_cluster.txt $(HANDOFF_METAL_DIR)/attn_cluster_islands.txt || status=1; \
+	cp $(HANDOFF_METAL_WORK)/layers_changed.txt $(HANDOFF_METAL_DIR)/attn_cluster_layers_changed.txt || status=1; \
+	exit $$status
+
+# The top's abstract against release 1.5's, byte for byte and pin by pin
+.PHONY: views-metal-abstract
+views-metal-abstract:
+	mkdir -p $(HANDOFF_METAL_WORK)
+	@if cmp -s $(CLUSTER_SPARE_BUILD)/attn_cluster.lef $(HANDOFF_METAL_DIR)/attn_cluster.lef && \
+	  $(PYTHON) scripts/compare_pins.py $(CLUSTER_SPARE_BUILD)/attn_cluster.lef $(HANDOFF_METAL_DIR)/attn_cluster.lef > /dev/null; \
+	then echo "CHECK abstract_base PASS the top's abstract equals release 1.5's"; \
+	else echo "CHECK abstract_base FAIL the top's abstract differs from release 1.5's"; exit 1; fi \
+	  | tee $(HANDOFF_METAL_WORK)/abstract_base.check
+
+views-metal: have-tile-views have-cluster-views spare-sources metal-sources
+	status=0; \
+	[ -f $(TILE_SPARE_BUILD)/attn_tile_fast.lib ] || $(MAKE) tile-spare-views || status=1; \
+	[ -f $(CLUSTER_METAL_BUILD)/attn_cluster_fast.lib ] && [ -f $(CLUSTER_METAL_BUILD)/attn_cluster.lef ] || \
+	  $(MAKE) cluster-metal-views || status=1; \
+	[ -f $(FIGURES_SPARE)/tile_spare_ir.png ] || $(MAKE) figures-spare-ir || status=1; \
+	$(MAKE) figures-metal-ir || status=1; \
+	for step in handoff-files handoff-tile-power handoff-sdc; do \
+	  $(MAKE) $$step $(HANDOFF_METAL) || status=1; \
+	done; \
+	$(MAKE) handoff-sdc views-check-sdc $(HANDOFF_METAL) HANDOFF_SDC_PREFIX=cluster HANDOFF_SDC_SUFFIX=_1125 || status=1; \
+	$(MAKE) handoff-metal-lists views-metal-abstract || status=1; \
+	$(MAKE) views-chains HANDOFF_SPARE_DIR=$(HANDOFF_METAL_DIR) HANDOFF_SPARE_WORK=$(HANDOFF_METAL_WORK) || status=1; \
+	for step in handoff-activity views-check views-pins views-pins-selftest views-corners views-corners-selftest \
+	  views-signed views-signed-selftest; do \
+	  $(MAKE) $$step $(HANDOFF_METAL) || status=1; \
 	done; \
 	exit $$status

@@ -58,6 +58,15 @@ BASE_FILES = [
     ("attn_tile_islands.txt", "Spare islands of the tile, with sites and cells",
      "``islands-tile`` on the final DEF of the sign-off run", ["islands_tile"]),
 ]
+# Release 1.6, a metal fix of the base, adds its change file and the layers that it changed.
+METAL_FILES = [
+    ("attn_cluster_changes.txt", "Change file of the metal fix: instance, pin, net before and after",
+     "In the repository (``flow/metal``)", ["islands_cluster"]),
+    ("attn_cluster_layers_changed.txt", "Layers of the GDS that the fix changed, against release 1.5's",
+     "``metal-gds-layers`` on the hand-off's GDS", ["gds_layers"]),
+]
+# Its abstract and chains are also compared with release 1.5's.
+METAL_CHECKS = {"attn_cluster.lef": ["abstract_base"], "attn_cluster_chains.txt": ["chain_list_base"]}
 FIGURE = ("IR drop map, copied from doc/figures", "``handoff-files``, copy")
 MANIFEST = "MANIFEST.rst"
 
@@ -90,17 +99,20 @@ def main():
     parser.add_argument("work", type=Path, help="folder with the checks' results (*.check)")
     parser.add_argument("--activity", type=Path, help="figures of the activity run")
     parser.add_argument("--base", action="store_true", help="the spare-cell base's hand-off, with its extra files")
+    parser.add_argument("--metal", action="store_true", help="a metal fix's hand-off, with its change file and layers")
     args = parser.parse_args()
 
     checks = read_checks(args.work)
     present = {path.name for path in args.folder.iterdir() if path.is_file()} - {MANIFEST}
-    listed = list(FILES) + (BASE_FILES if args.base else []) + [(name, *FIGURE, []) for name in sorted(present)
+    listed = list(FILES) + (BASE_FILES if args.base else []) + (METAL_FILES if args.metal else []) + [(name, *FIGURE, []) for name in sorted(present)
                             if re.search(r"(^|_)ir(_|\.png$)", name)]
     names = {name for name, *_ in listed}
     problems = []
 
     rows = [["File", "Contents", "Made by", "Checked by"]]
     for name, contents, made, wanted in listed:
+        if args.metal:
+            wanted = wanted + METAL_CHECKS.get(name, [])
         if name not in present:
             problems.append(f"{name} is missing")
             rows.append([f"``{name}``", contents, made, "MISSING from the folder"])

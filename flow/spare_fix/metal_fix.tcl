@@ -143,18 +143,44 @@ utl::info FLW 975 "[dict size $changed_nets] nets changed ([llength $created_net
 # Routing of the changed nets
 # Their old wires go, and the router takes the rest as it stands. The route args come from the make include,
 # because the router's own option to leave antennas alone is needed here: a cure adds diodes or repeaters.
+set wire_before [dict create]
 dict for {name net} $changed_nets {
+  dict set wire_before $name 0
   if {[$net getWire] ne "NULL"} {
+    dict set wire_before $name [[$net getWire] getLength]
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+
+# Judged at global route
+# The new paths' slack at each loaded corner, from global-route parasitics, before the router runs. With
+# SPARE_FIX_GLOBAL_ONLY the stage stops here and keeps its database for a look.
+estimate_parasitics -global_routing
+set report_nets [expr {[info exists ::env(SPARE_FIX_REPORT_NETS)] ? $::env(SPARE_FIX_REPORT_NETS) : ""}]
+foreach pattern $report_nets {
+  foreach net [get_nets -quiet $pattern] {
+    foreach corner [sta::corners] {
+      puts "new path through [get_full_name $net] at [$corner name]"
+      report_checks -through $net -path_delay min_max -corner [$corner name] -format end -digits 1
+    }
+  }
+}
+if {[info exists ::env(SPARE_FIX_GLOBAL_ONLY)] && $::env(SPARE_FIX_GLOBAL_ONLY)} {
+  write_db $::env(RESULTS_DIR)/6_0_metal_fix_grt.odb
+  exit
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_metal_fix_drc.rpt {*}$::env(SPARE_FIX_ROUTE_ARGS)
 
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 dict for {name net} $changed_nets {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     utl::error FLW 976 "$name has no wire after routing."
   }
+  set after [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
+  puts [format "changed wire %s: %.2f um before, %.2f um after" $name \
+    [expr {[dict get $wire_before $name] / double($dbu)}] [expr {$after / double($dbu)}]]
 }
 
 # Cells after the fix
