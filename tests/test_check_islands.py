@@ -35,6 +35,23 @@ CELLS = {
 }
 ISLAND_AREA = sum(CELLS[master][1] for master in ROLES.values()) * 0.27
 
+# Signal pins as (inputs, outputs)
+PINS = {
+    "INVx1_ASAP7_75t_SL": (["A"], ["Y"]),
+    "BUFx2_ASAP7_75t_SL": (["A"], ["Y"]),
+    "NAND2x1_ASAP7_75t_SL": (["A", "B"], ["Y"]),
+    "NOR2x1_ASAP7_75t_SL": (["A", "B"], ["Y"]),
+    "AOI22x1_ASAP7_75t_SL": (["A1", "A2", "B1", "B2"], ["Y"]),
+    "OAI22x1_ASAP7_75t_SL": (["A1", "A2", "B1", "B2"], ["Y"]),
+    "XOR2x1_ASAP7_75t_SL": (["A", "B"], ["Y"]),
+    "SDFHx1_ASAP7_75t_R": (["CLK", "D", "SE", "SI"], ["QN"]),
+    "TIELOx1_ASAP7_75t_R": ([], ["L"]),
+    "TIEHIx1_ASAP7_75t_R": ([], ["H"]),
+    "NAND2x1_ASAP7_75t_R": (["A", "B"], ["Y"]),
+    "INVx1_ASAP7_75t_L": (["A"], ["Y"]),
+}
+TIE_PIN = {"u_high": "H", "u_low": "L"}
+
 
 # Layout
 
@@ -77,7 +94,63 @@ def find(cells, name):
     return next(cell for cell in cells if cell[0] == name)
 
 
-def write_def(path, cells, sections=("COMPONENTS",)):
+# Connectivity
+
+def wired_layout():
+    """The layout above with an inverter reading each revision bit."""
+    return layout() + [["u_read_%d" % bit, "INVx1_ASAP7_75t_L", "PLACED", 14580, 8100 + bit * ROW, "N"]
+                       for bit in range(8)]
+
+
+def wiring(value=0x03):
+    """Nets of wired_layout(): the islands tied off and chained for scan, the revision pairs read for the value."""
+    nets = {"clock": [("PIN", "clock")], "scan_enable": [("PIN", "scan_enable")]}
+    for index, feed in ((0, "u_core_a"), (1, "u_core_b")):
+        spare = "spare_%d_" % index
+        low = nets[spare + "low"] = [(spare + "tielo", "L")]
+        high = nets[spare + "high"] = [(spare + "tiehi", "H")]
+        for role, master in ROLES.items():
+            if role.startswith("flop"):
+                low.append((spare + role, "D"))
+                nets["clock"].append((spare + role, "CLK"))
+                nets["scan_enable"].append((spare + role, "SE"))
+            elif role not in ("tielo", "tiehi"):
+                tie = high if role.startswith("nand") else low
+                tie.extend((spare + role, pin) for pin in PINS[master][0])
+        nets[spare + "scan_in"] = [(feed, "Y"), (spare + "flop_1", "SI")]
+        nets[spare + "scan"] = [(spare + "flop_1", "QN"), (spare + "flop_0", "SI")]
+        nets[spare + "scan_out"] = [(spare + "flop_0", "QN"), ("PIN", "scan_out_%d" % index)]
+    for bit in range(8):
+        read, idle = ("u_high", "u_low") if value >> bit & 1 else ("u_low", "u_high")
+        cell = PREFIX + "[%d]." % bit
+        nets["revision_%d" % bit] = [(cell + read, TIE_PIN[read]), ("u_read_%d" % bit, "A")]
+        nets["revision_%d_idle" % bit] = [(cell + idle, TIE_PIN[idle])]
+    return nets
+
+
+def rewire(nets, component, pin, net):
+    """Move one pin onto a net, made when new."""
+    for connections in nets.values():
+        if (component, pin) in connections:
+            connections.remove((component, pin))
+    nets.setdefault(net, []).append((component, pin))
+
+
+PORTS = {"clock": "INPUT", "scan_enable": "INPUT", "scan_out_0": "OUTPUT", "scan_out_1": "OUTPUT",
+         "spare_out": "OUTPUT"}
+
+
+def net_lines(name, connections):
+    """A net as the router writes it: connections over several lines, then its wiring."""
+    pins = ["( %s %s )" % connection for connection in connections]
+    lines = ["    - %s %s" % (name, " ".join(pins[:3]))]
+    lines += ["      %s" % " ".join(pins[start:start + 3]) for start in range(3, len(pins), 3)]
+    lines[-1] += " + USE SIGNAL"
+    lines += ["      + ROUTED M2 ( 1000 2000 ) ( * 3000 )", "      NEW M3 ( 1000 3000 ) VIA23 ;"]
+    return lines
+
+
+def write_def(path, cells, sections=("COMPONENTS",), nets=None):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN mini ;",
              "UNITS DISTANCE MICRONS %d ;" % UNITS, "DIEAREA ( 0 0 ) ( 40000 20000 ) ;"]
     for row in range(20000 // ROW):
@@ -91,6 +164,16 @@ def write_def(path, cells, sections=("COMPONENTS",)):
                 name, master, status, x, y, orient = cell
                 lines.append("    - %s %s + %s ( %d %d ) %s ;" % (name, master, status, x, y, orient))
         lines.append("END COMPONENTS")
+    if nets is not None:
+        lines.append("PINS %d ;" % len(PORTS))
+        for port, direction in PORTS.items():
+            lines.append("    - %s + NET %s + DIRECTION %s + USE SIGNAL ;" % (port, port, direction))
+        lines += ["END PINS", "SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER",
+                  "      + ROUTED M1 36 + SHAPE FOLLOWPIN ( 0 0 ) ( 40000 * ) ;", "END SPECIALNETS"]
+        lines.append("NETS %d ;" % len(nets))
+        for name, connections in nets.items():
+            lines += net_lines(name, connections)
+        lines.append("END NETS")
     lines.append("END DESIGN")
     path.write_text("\n".join(lines) + "\n")
     return path
@@ -105,7 +188,13 @@ def flow_home(tmp_path):
         text = ["VERSION 5.8 ;", "SITE asap7sc7p5t", "  CLASS CORE ;", "  SIZE 0.054 BY 0.27 ;", "END asap7sc7p5t"]
         for master, (kind, size) in CELLS.items():
             if master.rsplit("_", 1)[1] == flavour:
-                text += ["MACRO %s" % master, "  CLASS %s ;" % kind, "  SIZE %s BY 0.27 ;" % size, "END %s" % master]
+                text += ["MACRO %s" % master, "  CLASS %s ;" % kind, "  SIZE %s BY 0.27 ;" % size]
+                inputs, outputs = PINS.get(master, ([], []))
+                for pin, direction, use in ([(pin, "INPUT", "SIGNAL") for pin in inputs]
+                                            + [(pin, "OUTPUT", "SIGNAL") for pin in outputs]
+                                            + [("VDD", "INOUT", "POWER"), ("VSS", "INOUT", "GROUND")]):
+                    text += ["  PIN %s" % pin, "    DIRECTION %s ;" % direction, "    USE %s ;" % use, "  END %s" % pin]
+                text.append("END %s" % master)
         text.append("END LIBRARY")
         (folder / ("asap7sc7p5t_28_%s_1x_220121a.lef" % flavour)).write_text("\n".join(text) + "\n")
     return tmp_path / "flow"
@@ -160,8 +249,8 @@ def test_pair_within_one_cell_width_passes(flow_home, tmp_path):
 
 # Failing layouts
 
-def failure(flow_home, path, cells, sections=("COMPONENTS",)):
-    status, output = check(flow_home, write_def(path, cells, sections))
+def failure(flow_home, path, cells, sections=("COMPONENTS",), *options, nets=None):
+    status, output = check(flow_home, write_def(path, cells, sections, nets), *options)
     assert status == 1, output
     assert "CHECK islands FAIL" in output
     return output
@@ -235,3 +324,114 @@ def test_unparsed_component_fails(flow_home, tmp_path):
 def test_missing_components_section_fails(flow_home, tmp_path):
     output = failure(flow_home, tmp_path / "bare.def", layout(), sections=())
     assert "no COMPONENTS section" in output
+
+
+# Spare use and revision wiring
+
+def patched_nets():
+    """Two gates and a flop of island 0 and the buffer of island 1 taken into the logic."""
+    nets = wiring()
+    rewire(nets, "spare_0_xor", "A", "spare_0_scan_in")
+    rewire(nets, "spare_0_nand_0", "Y", "fix_nand")
+    rewire(nets, "u_core_b", "A", "fix_nand")
+    rewire(nets, "spare_0_flop_1", "D", "fix_nand")
+    rewire(nets, "spare_1_buf", "Y", "spare_out")
+    rewire(nets, "PIN", "spare_out", "spare_out")
+    rewire(nets, "spare_0_inv_1", "Y", "dangling")
+    return nets
+
+
+PATCHED = ["spare_0_nand_0", "spare_0_xor", "spare_0_flop_1", "spare_1_buf"]
+
+
+def test_untouched_islands_report_no_use(flow_home, tmp_path):
+    status, output = check(flow_home, write_def(tmp_path / "wired.def", wired_layout(), nets=wiring()),
+                           "--expect-used", "")
+    assert status == 0, output
+    assert "used: 0 spare cells in use, 2 of 2 islands untouched" in output
+    assert output.splitlines()[-1].endswith("no spares used, 8 revision pairs adjacent, revision 0x03 wired")
+
+
+def test_used_spares_are_listed(flow_home, tmp_path):
+    report = tmp_path / "islands.txt"
+    status, output = check(flow_home, write_def(tmp_path / "patched.def", wired_layout(), nets=patched_nets()),
+                           "--report", str(report))
+    assert status == 0, output
+    assert "used: island 0, spare_0_nand_0, spare_0_xor, spare_0_flop_1" in output
+    assert "used: island 1, spare_1_buf" in output
+    assert "4 spares used (%s)" % ", ".join(PATCHED) in output.splitlines()[-1]
+    marks = {row.split()[4]: row.split()[-1] for row in report.read_text().splitlines()[1:]}
+    assert [name for name, mark in marks.items() if mark == "yes"] == PATCHED
+    assert marks["spare_0_inv_1"] == "no" and marks["spare_0_flop_0"] == "no" and marks["spare_0_tielo"] == "-"
+
+
+def test_expected_use_passes(flow_home, tmp_path):
+    status, output = check(flow_home, write_def(tmp_path / "patched.def", wired_layout(), nets=patched_nets()),
+                           "--expect-used", ",".join(reversed(PATCHED)))
+    assert status == 0, output
+    assert "used: 4 expected in use" in output
+
+
+def test_unexpected_use_fails(flow_home, tmp_path):
+    output = failure(flow_home, tmp_path / "patched.def", wired_layout(), ("COMPONENTS",),
+                     "--expect-used", ",".join(PATCHED[:3]), nets=patched_nets())
+    assert "spare_1_buf is in use but not expected" in output
+
+
+def test_missing_use_fails(flow_home, tmp_path):
+    output = failure(flow_home, tmp_path / "patched.def", wired_layout(), ("COMPONENTS",),
+                     "--expect-used", ",".join(PATCHED + ["spare_1_oai"]), nets=patched_nets())
+    assert "spare_1_oai is expected in use but is not" in output
+
+
+def test_floating_spare_input_fails(flow_home, tmp_path):
+    nets = wiring()
+    nets["spare_1_low"].remove(("spare_1_nor_1", "B"))
+    output = failure(flow_home, tmp_path / "floating.def", wired_layout(), ("COMPONENTS",),
+                     "--expect-used", "", nets=nets)
+    assert "spare_1_nor_1 input B on no net" in output
+
+
+def test_revision_value_passes(flow_home, tmp_path):
+    status, output = check(flow_home, write_def(tmp_path / "wired.def", wired_layout(), nets=wiring(0x03)),
+                           "--revision-value", "0x03")
+    assert status == 0, output
+    assert "revision: bit 0 read from u_high on revision_0, 1 load" in output
+    assert "revision: bit 2 read from u_low on revision_2, 1 load" in output
+    assert "revision: value 0x03 from the wiring, 0x03 expected" in output
+
+
+def test_other_revision_value_fails(flow_home, tmp_path):
+    output = failure(flow_home, tmp_path / "wired.def", wired_layout(), ("COMPONENTS",),
+                     "--revision-value", "0x02", nets=wiring(0x03))
+    assert "revision: bit 0 is read from u_high, 0x02 needs u_low" in output
+    assert "bit 1" not in output.split("value 0x03")[1]
+
+
+def test_both_revision_cells_loaded_fails(flow_home, tmp_path):
+    nets = wiring(0x03)
+    rewire(nets, "u_core_a", "B", "revision_5_idle")
+    output = failure(flow_home, tmp_path / "both.def", wired_layout(), ("COMPONENTS",),
+                     "--revision-value", "0x03", nets=nets)
+    assert "revision: bit 5 has loads on both cells, u_high on revision_5_idle and u_low on revision_5" in output
+    assert "revision: bit 5 has loads on both u_high and u_low" in output
+
+
+def test_revision_cell_on_no_net_fails(flow_home, tmp_path):
+    nets = wiring(0x03)
+    del nets["revision_6_idle"]
+    output = failure(flow_home, tmp_path / "open.def", wired_layout(), ("COMPONENTS",),
+                     "--revision-value", "0x03", nets=nets)
+    assert "revision: %s[6].u_high is on no net" % PREFIX in output
+
+
+def test_missing_nets_section_fails(flow_home, tmp_path):
+    output = failure(flow_home, tmp_path / "placed.def", wired_layout(), ("COMPONENTS",), "--expect-used", "")
+    assert "no NETS section" in output
+
+
+def test_unparsed_net_fails(flow_home, tmp_path):
+    nets = wiring()
+    nets["odd"] = [("u_core_a", "B )")]
+    output = failure(flow_home, tmp_path / "odd.def", wired_layout(), ("COMPONENTS",), "--expect-used", "", nets=nets)
+    assert "unparsed net statement: - odd" in output
