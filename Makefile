@@ -942,13 +942,14 @@ figures-metal-ir:
 	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/cluster_metal_1200/ir $(FIGURES_METAL)/cluster_metal_ir.png \
 	  --title "Cluster of release 1.6 at the power virus, 833.3 ps, TT"
 
-# The fixed top's layout, for the documents
+# The fixed top's layout and a close-up of the fix over release 1.5's wires, for the documents
 figures-metal: figures-metal-ir
 	$(MAKE) cluster-picture CLUSTER_NAME=cluster_metal TILE_VIEWS=$(TILE_SPARE_BUILD) CLUSTER_PICTURE=final \
 	  CLUSTER_PICTURE_WIDTH=1200
 	cp $(CLUSTER_METAL_BUILD)/final.png $(FIGURES_METAL)/cluster_metal_final.png
-	$(PYTHON) scripts/islands_picture.py $(CLUSTER_METAL_BUILD)/final.def $(FIGURES_METAL)/cluster_metal_islands.png \
-	  --width 12 --title "Top of release 1.6: spare islands and revision tie cells"
+	$(PYTHON) scripts/fix_picture.py --def $(CLUSTER_METAL_BUILD)/final.def --base $(CLUSTER_SPARE_BUILD)/final.def \
+	  --changes $(METAL_CHANGES) --out $(FIGURES_METAL)/cluster_metal_fix.png \
+	  --title "Release 1.6: island 2 rewired into the AHB-Lite slave"
 
 # Chain lists, islands' lists, change file and layers, each with its check's result
 handoff-metal-lists:
