@@ -581,3 +581,81 @@ operation before layout. The failing cases found there are listed here with what
        the islands and their area into the utilization, the scan check counts the spare flops, and CI runs
        the base's tile through that step.
      - ``tile-spare-floorplan-check``, ``tile-spare-scan-placed`` and ``islands-tile`` in CI
+
+Release 1.6
+-----------
+
+Release 1.6 answers a write to a read-only register with ERROR and sets the revision to 0x03, in metal on
+release 1.5's routed top. Its plan was reviewed in ordinary operation, at limits and mode changes, and
+against the budgets, before the fix was drawn. The failing cases found there are listed here with what was
+done, followed by the bench's cases for the new rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 42
+     - After the fix, ID reads 0x46410703 from the fixed netlist while release 1.5's synthesized netlist,
+       still named as the synthesized file, reads 0x02 and answers a write to 0x0C with OKAY. Sign-off's
+       ``equiv`` compares the final netlist with the resynthesized RTL, so it would fail, and the gate-level
+       bench would read the old ID.
+     - serious
+     - ``cluster-metal-synth`` synthesizes the patched copy with release 1.5's script, settings and tile
+       views, without placing it, and both configurations name that netlist as ``files.synth`` for the size,
+       ``equiv`` and gate-level bench checks.
+     - ``equiv``, ``rtl`` and ``gatesim`` of ``cluster_metal_1200`` and ``cluster_metal_1125``
+   * - 43
+     - A read-only write in the first cycle after ``hresetn`` rises would be answered OKAY if the slave's
+       registers were cleared by its synchronized reset, since the address phase would be lost.
+     - not a fault
+     - The slave captures the address phase in registers without reset and holds ``ahb_hreadyout`` low
+       until its own reset has ended, so the write waits and then gets ERROR. The interface now says so.
+     - ``+test=readonly``, a refused write in the first cycle after ``hresetn`` rises, beside the ID read of
+       the same case in ``+test=fabric_reset``
+   * - 44
+     - A change file that moves only revision bit 0 and leaves the read-only gates unconnected passes an
+       own proof that the fixed netlist differs from release 1.5's RTL, on ID bit 0 alone.
+     - minor
+     - No such proof is made. The faults check of both configurations holds one entry that drops the
+       read-only gates from the change file, remakes the fixed DEF and must fail ``rtl``.
+     - ``faults`` of ``cluster_metal_1200`` and ``cluster_metal_1125``
+   * - 45
+     - A byte comparison of the tile's files with release 1.5's reads one build against itself, since the
+       tile is built once.
+     - minor
+     - Both configurations name release 1.5's tile build in their macro entries, and the hand-off's GDS,
+       tile abstract and slow and fast tile views are compared with the hashes that ``cluster_metal_1200``
+       recorded.
+     - ``views-signed`` in ``make views-metal``
+
+The bench patch (``eco/readonly_bench.patch``) was written from the interface, not from the RTL patch. Its
+new run ``+test=readonly`` and the changed runs cover these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Case
+     - Bench run and check
+   * - Each of ID, ROWS0, ROWS1, MARKED0 and MARKED1 written, with the bus otherwise idle
+     - ``readonly``: ERROR in the cycles of an address outside the map (first cycle ``ahb_hresp`` high and
+       ``ahb_hreadyout`` low, second both high), every register read back unchanged, ID 0x46410703
+   * - CTRL, STATUS and SCRATCH written just before a refused write
+     - ``readonly``: each write performed and read back
+   * - Refused writes between streams with faults and marked rows, some as a counter steps
+     - ``readonly``: counters and STATUS keep their counted values, and the streams are checked word by word
+   * - A refused write whose address phase ends a core-side access, while its handshake returns to idle
+     - ``readonly``: ERROR in the cycles of an address outside the map, without waiting for the handshake, the next access pipelined at once
+   * - A refused write during a core reset and as one begins
+     - ``readonly``: ERROR, with no effect after the reset
+   * - A refused write on each of the first 20 ``hclk`` edges after ``rst_n`` rises, one per reset
+     - ``readonly``: ERROR, and a SCRATCH read after it shows the core never saw the write
+   * - A refused write in the first cycle after ``hresetn`` rises
+     - ``readonly``: one or two wait states more than at other times, then ERROR, the counters kept
+   * - ID read after reset and in the first cycle after ``hresetn`` rises
+     - ``registers``, ``fabric_reset``: 0x46410703

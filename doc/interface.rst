@@ -709,11 +709,12 @@ following read sees it.
      - Ignored.
 
 The read-only write is decided from the address phase alone, in the slave's
-own clock domain, so it gets ERROR without a wait state, as an address outside
-the map does. That holds while the core is in reset, while an earlier
-core-side access is still returning its handshake, and in the first cycle
-after either reset ends. In each of these cases the ERROR comes in the same
-cycles as for an address outside the map.
+own clock domain, so it gets ERROR in the cycles of an address outside the
+map: one wait state while the slave decodes, then the two cycles of ERROR. It
+never waits for the core-side handshake. That holds while the core is in
+reset, while an earlier core-side access is still returning its handshake, and
+in the first cycle after either reset ends, where the fabric reset adds its
+own wait states (section Fabric reset alone).
 
 Register map
 ------------
@@ -889,8 +890,9 @@ Concurrent requests
        Accesses are performed in bus order.
    * - Write of a read-only register while the previous core-side access is
        still returning its handshake to idle (release 1.6)
-     - ERROR at once, without waiting for the handshake. The handshake
-       completes as usual and the core never sees the refused write.
+     - ERROR in the cycles of an address outside the map, without waiting
+       for the handshake. The handshake completes as usual and the core
+       never sees the refused write.
    * - Write of a read-only register while the core is in reset
        (release 1.6)
      - ERROR, as in every other case, with no effect.
@@ -948,8 +950,8 @@ three cycles and the reset is then stretched by at least 16 cycles.
      - OKAY.
      - OKAY.
    * - AHB write to a read-only register (release 1.6)
-     - ERROR, without a wait state.
-     - ERROR, without a wait state, from the first cycle after the reset.
+     - ERROR, in the cycles of an address outside the map.
+     - ERROR, in the same cycles, from the first cycle after the reset.
 
 A core-side access whose address phase lies between the fall of ``rst_n`` and
 8 ``hclk`` cycles after its rise gets ERROR. One whose address phase comes 16
