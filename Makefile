@@ -874,6 +874,30 @@ metal_check_settings = CHECK_BUILD=$(BUILD_DIR)/checks_metal_$(1) HOLD_BUDGET_PS
     $(patsubst $(PROJECT_DIR)/rtl/%,$(METAL_SOURCES)/rtl/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
     $(METAL_SOURCES)/rtl/attn_revision.sv)"
 
+# The new paths of the fix at SS and FF, with each clock's constraints, the top's parasitics from that clock's
+# sign-off run and the tile's views. A report for the run record.
+METAL_NEW_NETS = readonly_*
+
+.PHONY: metal-new-paths
+metal-new-paths:
+	mkdir -p $(BUILD_DIR)/checks_metal
+	status=0; \
+	for pair in 1200:cluster_1200 1125:cluster; do \
+	  for corner in SS FF; do \
+	    view=$$([ $$corner = SS ] && echo slow || echo fast); \
+	    HOLD_PATH_VIEW=views FLAT_TOP=attn_cluster FLAT_CORNER=$$corner \
+	      FLAT_TOP_NETLIST=$(SPARE_SIGNOFF)/cluster_metal_$${pair%%:*}/layout/final.v \
+	      FLAT_TOP_SPEF=$(SPARE_SIGNOFF)/cluster_metal_$${pair%%:*}/parasitics/$$corner.spef \
+	      FLAT_SDC=$(PROJECT_DIR)/constraints/$${pair##*:}_func.sdc \
+	      FLAT_LIBS=$(PROJECT_DIR)/views/thermal_sensor_$$(echo $$corner | tr A-Z a-z).lib \
+	      HOLD_PATH_TILE_LIB=$(TILE_SPARE_BUILD)/attn_tile_$$view.lib HOLD_PATH_THROUGH='$(METAL_NEW_NETS)' \
+	      $(CHECK_TIMER) $(PROJECT_DIR)/scripts/hold_path_report.tcl \
+	      > $(BUILD_DIR)/checks_metal/new_paths_$${pair%%:*}_$$corner.log 2>&1 || status=1; \
+	    grep -h '^THROUGH\|^CHECK' $(BUILD_DIR)/checks_metal/new_paths_$${pair%%:*}_$$corner.log | sed "s/^/$${pair%%:*} /"; \
+	  done; \
+	done; \
+	exit $$status
+
 # The spares that the fix uses, and revision 0x03
 METAL_USED_SPARES = spare_2_xor,spare_2_nand_0,spare_2_aoi,spare_2_nor_0,spare_2_inv_0
 METAL_REVISION = 0x03
@@ -914,7 +938,8 @@ checks-metal: metal-sources
 	$(MAKE) checks-metal-1200 || status=1; \
 	$(MAKE) checks-metal-1125 || status=1; \
 	$(MAKE) check-fourstate $(call metal_check_settings,1200,cluster_1200) || status=1; \
-	for step in metal-chains metal-chains-selftest islands-metal metal-gds-layers metal-gds-layers-selftest; do \
+	for step in metal-chains metal-chains-selftest islands-metal metal-gds-layers metal-gds-layers-selftest \
+	  metal-new-paths; do \
 	  $(MAKE) $$step || status=1; \
 	done; \
 	exit $$status
@@ -975,14 +1000,26 @@ handoff-metal-lists:
 	exit $$status
 
 # The top's abstract against release 1.5's, byte for byte and pin by pin
-.PHONY: views-metal-abstract
+METAL_ABSTRACT ?= $(HANDOFF_METAL_DIR)/attn_cluster.lef
+
+.PHONY: views-metal-abstract views-metal-abstract-selftest
 views-metal-abstract:
 	mkdir -p $(HANDOFF_METAL_WORK)
-	@if cmp -s $(CLUSTER_SPARE_BUILD)/attn_cluster.lef $(HANDOFF_METAL_DIR)/attn_cluster.lef && \
-	  $(PYTHON) scripts/compare_pins.py $(CLUSTER_SPARE_BUILD)/attn_cluster.lef $(HANDOFF_METAL_DIR)/attn_cluster.lef > /dev/null; \
-	then echo "CHECK abstract_base PASS the top's abstract equals release 1.5's"; \
-	else echo "CHECK abstract_base FAIL the top's abstract differs from release 1.5's"; exit 1; fi \
-	  | tee $(HANDOFF_METAL_WORK)/abstract_base.check
+	@if cmp -s $(CLUSTER_SPARE_BUILD)/attn_cluster.lef $(METAL_ABSTRACT) && \
+	  $(PYTHON) scripts/compare_pins.py $(CLUSTER_SPARE_BUILD)/attn_cluster.lef $(METAL_ABSTRACT) > /dev/null; \
+	then echo "CHECK abstract_base PASS the top's abstract equals release 1.5's" > $(HANDOFF_METAL_WORK)/abstract_base.check; \
+	else echo "CHECK abstract_base FAIL the top's abstract differs from release 1.5's" > $(HANDOFF_METAL_WORK)/abstract_base.check; fi; \
+	cat $(HANDOFF_METAL_WORK)/abstract_base.check; grep -q PASS $(HANDOFF_METAL_WORK)/abstract_base.check
+
+# The comparison must fail on a copy of the abstract with one pin shape moved by a track.
+views-metal-abstract-selftest:
+	mkdir -p $(BUILD_DIR)/checks_metal
+	awk '!done && /^ *RECT/ { $$2 = $$2 + 0.036; done = 1 } { print }' $(METAL_ABSTRACT) \
+	  > $(BUILD_DIR)/checks_metal/moved_pin_attn_cluster.lef
+	if $(MAKE) -s views-metal-abstract METAL_ABSTRACT=$(BUILD_DIR)/checks_metal/moved_pin_attn_cluster.lef \
+	  HANDOFF_METAL_WORK=$(BUILD_DIR)/checks_metal; \
+	then echo "SELFTEST FAIL abstract_base passed a moved pin"; exit 1; \
+	else echo "SELFTEST PASS abstract_base failed on a moved pin"; fi
 
 views-metal: have-tile-views have-cluster-views spare-sources metal-sources
 	status=0; \
@@ -995,7 +1032,7 @@ views-metal: have-tile-views have-cluster-views spare-sources metal-sources
 	  $(MAKE) $$step $(HANDOFF_METAL) || status=1; \
 	done; \
 	$(MAKE) handoff-sdc views-check-sdc $(HANDOFF_METAL) HANDOFF_SDC_PREFIX=cluster HANDOFF_SDC_SUFFIX=_1125 || status=1; \
-	$(MAKE) handoff-metal-lists views-metal-abstract || status=1; \
+	$(MAKE) handoff-metal-lists views-metal-abstract views-metal-abstract-selftest || status=1; \
 	$(MAKE) views-chains HANDOFF_SPARE_DIR=$(HANDOFF_METAL_DIR) HANDOFF_SPARE_WORK=$(HANDOFF_METAL_WORK) || status=1; \
 	for step in handoff-activity views-check views-pins views-pins-selftest views-corners views-corners-selftest \
 	  views-signed views-signed-selftest; do \

@@ -132,5 +132,27 @@ if {$view eq "flat"} {
     -format full_clock_expanded -fields {fanout capacitance slew input_pins} -digits 2
 }
 
+# Paths through named nets, such as those of a metal fix, at both ends of the timing
+if {[info exists ::env(HOLD_PATH_THROUGH)]} {
+  foreach pattern $::env(HOLD_PATH_THROUGH) {
+    set nets [get_nets -quiet $pattern]
+    if {![llength $nets]} {
+      finish FAIL "no net $pattern"
+    }
+    foreach net $nets {
+      foreach delay {max min} {
+        set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
+        if {![llength $paths]} {
+          finish FAIL "no $delay path through [get_full_name $net]"
+        }
+        set path [lindex $paths 0]
+        puts [format "THROUGH %-45s %s %s %8.2f ps %s -> %s" [get_full_name $net] $corner \
+          [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+}
+
 puts [format "CHECK %s PASS %s view at %s: worst hold %.2f ps" $check $view $corner $hold]
 exit 0
