@@ -46,6 +46,10 @@ Release 1.5 is one base layout for both grades, with spare cells for
 metal-only fixes (section Spare cells and one base for both grades). Its
 abstracts equal those of 1.0 as well (``views-pins`` in ``make views-spare``).
 
+Release 1.6 is the first metal-only fix of that base: writes to read-only
+registers get ERROR and ID reads 0x46410703 (section Release 1.6). Only the
+top's metal changes, and the tile is release 1.5's.
+
 
 Pins
 ====
@@ -416,6 +420,50 @@ A metal-only fix goes in this order:
 
 A trial of this order on scratch copies of the base is in the run record
 "Trial metal-only fix of the spare-cell base". It is not released.
+
+
+Release 1.6
+===========
+
+Release 1.6 changes one register rule on release 1.5's base, in metal alone.
+What a driver sees:
+
+* A write to ID (0x00), ROWS0 (0x0C), ROWS1 (0x10), MARKED0 (0x18) or
+  MARKED1 (0x1C) gets the two-cycle ERROR response and has no effect, in the
+  cycles of a write outside the register map. Earlier releases answer it with
+  OKAY and ignore it. A driver that writes these registers by mistake now sees
+  a bus error, and should not rely on OKAY there.
+* ID reads 0x46410703. Reads, writes of CTRL, STATUS and SCRATCH, the
+  streams, the latencies, both clocks and both resets are as in release 1.5.
+
+What the chip team takes again, from ``make views-metal`` (``build/handoff_metal``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Item
+     - Release 1.6 against release 1.5
+   * - Cluster GDS
+     - New. Only the top cell's metal and via layers changed, M1 to M7 and V1
+       to V6, listed in ``attn_cluster_layers_changed.txt``. Every base layer,
+       the fill and the tiles' layout are release 1.5's.
+   * - Cluster abstract
+     - The same file as release 1.5's, pins equal to 1.0's.
+   * - Cluster netlist, Liberty views, parasitics, constraints, activity
+     - New, taken together. The constraints of both clocks are as in 1.5.
+   * - Tile GDS, abstract, netlist and views
+     - Release 1.5's, unchanged.
+   * - Scan chains and test patterns
+     - Unchanged: the fix uses no flop, and the chain list equals release
+       1.5's flop by flop.
+   * - Spare cells
+     - Five gates of island 2 are now used; ``attn_cluster_islands.txt``
+       marks them, and ``attn_cluster_changes.txt`` lists every connection
+       that the fix changed.
+
+The fix is signed off at both clocks, so dies with release 1.6 run either
+grade.
 
 
 Hand-off views

@@ -1328,12 +1328,14 @@ has 30 spare flops in its 16 chains (217 flops each), and the top 48 on
 Revision byte
 -------------
 
-ID reads 0x46410702. Its low byte comes from eight pairs of tie cells in the
+ID reads 0x46410702 in release 1.5 and 0x46410703 in release 1.6. Its low byte comes from eight pairs of
+tie cells in the
 wrapper ``attn_revision`` inside the AHB-Lite slave, one tie-high cell
 (``u_revision.gen_bit[b].u_high``) and one tie-low cell (``.u_low``) for each
 bit ``b``. The parameter ``REVISION`` connects one cell of each pair to the
 read-data logic of bit ``b``, and the other cell drives a net with no load.
-Bit 1 is on its tie-high cell and the other seven on their tie-low cells. All
+In release 1.5 bit 1 is on its tie-high cell and the other seven on their tie-low cells; release 1.6 moves
+bit 0 to its tie-high cell. All
 eight bits can be changed by metal. A fix flips bit ``b`` by moving the pin of
 the read-data logic that reads the pair from one cell's output to the other
 cell's output, which changes one connection and no cell.
@@ -1359,6 +1361,18 @@ nets whose pins change, and runs no repair and inserts no antenna diode,
 because either would add or change cells. Every fix must hold the bars at
 888.8 ps. A fix that would take a path at 833.3 ps below its bars is signed off
 at 888.8 ps alone, and its notes say so.
+
+Release 1.6 is the first such fix. It refuses writes to the read-only
+registers in the AHB-Lite slave (section Control) with five gates of island 2,
+the ``hclk`` island beside the slave: an XOR2 and a NAND2 decode the writable
+indices from ``phase_addr[4:2]``, an AOI22 forms the read-only write with
+``phase_write``, a NOR2 clears the slave's word-and-mapped decode with it, and
+an inverter gives that decode's inverse. Three pins of the slave's logic move
+to the new nets, and revision bit 0 moves to its tie-high cell. No flop is
+used, so the scan chains stay release 1.5's. The fix keeps both clocks' bars,
+since its paths are on ``hclk`` at 2 ns, and is signed off at 833.3 ps and at
+888.8 ps (run record "Release 1.6: read-only writes answered with ERROR, in
+metal").
 
 
 Verification
@@ -1423,3 +1437,12 @@ Release 1.1 has a bench of its own, the bench of 1.0 with a patch in
 MARKED0 and MARKED1 against its own count of the marked rows that leave each
 east row, in the ``registers``, ``random`` and ``core_reset`` runs, reads
 across an increment included.
+
+Release 1.6 adds a second patch in ``eco/`` to release 1.5's copy of the
+bench. It reads ID as 0x46410703, and its ``registers`` run expects ERROR for
+the writes of the read-only registers. A new run, ``readonly``, writes each
+read-only register while the bus is idle, between streams, beside a returning
+handshake, during and right after a core reset and in the first cycle after
+``hresetn`` rises. Each write must take the cycles of a write outside the map
+and leave every register as it was, and CTRL, STATUS and SCRATCH must still
+be written.
