@@ -690,3 +690,36 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,738 / 3,738 / 3,056 / 3,056 (base)
      - signoff_release_1_5.rst
+   * - Release 1.6's fix on the base's top, judged at global route, then routed
+     - 014f2c6
+     - cluster_metal
+     - GDS; 16 nets changed, 5 new, 5 spares used, no cell added, removed or moved; new paths at global route +1,122.2 ps setup (slow), +93.3 ps hold (fast) on hclk; 81.5 um of wire added, 0 router violations
+     - --
+     - --
+     - --
+     - none reported
+     - 0
+     - --
+     - metal_readonly.rst
+   * - Release 1.6, whole sign-off at 833.3 and 888.8 ps, development
+     - 45cac18
+     - cluster_metal_1200, cluster_metal_1125
+     - GDS; 30 checks pass at each clock, frozen with 0 cells added, removed, moved or resized and 16 nets rerouted; levels fails on the tile's development report, and record; 123.88 and 116.44 mW; own checks pass at both clocks (0bcc266)
+     - +25.1 / +80.6
+     - 0
+     - +8.6
+     - --
+     - 0 beyond stock
+     - 3,056
+     - metal_readonly.rst
+   * - CI dry run, clean clone, empty HOME, beside the release run
+     - 0bcc266
+     - all CI groups, release 1.6's bench with mutants added
+     - pass, 1,303 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
