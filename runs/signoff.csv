@@ -50,6 +50,40 @@ cluster_eco1,setup_slack_ns,0.023072
 cluster_eco1,synth_cells,13395
 cluster_eco1,timed_endpoints,22160
 cluster_eco1,wire_length_um,170768
+cluster_metal_1125,bench_fold_cycles,64
+cluster_metal_1125,bench_keys_per_block,7
+cluster_metal_1125,bench_macs_per_cycle,112
+cluster_metal_1125,cell_area_um2,3056.19
+cluster_metal_1125,core_area_um2,68137
+cluster_metal_1125,die_area_um2,69374.7
+cluster_metal_1125,excepted_endpoints,1978
+cluster_metal_1125,exceptions,15
+cluster_metal_1125,hold_slack_ns,0.008632
+cluster_metal_1125,mac_rate_margin,0
+cluster_metal_1125,max_delays_ns,12.8888
+cluster_metal_1125,period_ns,0.8888
+cluster_metal_1125,power_mw,116.439
+cluster_metal_1125,setup_slack_ns,0.080632
+cluster_metal_1125,synth_cells,13555
+cluster_metal_1125,timed_endpoints,22260
+cluster_metal_1125,wire_length_um,161670
+cluster_metal_1200,bench_fold_cycles,64
+cluster_metal_1200,bench_keys_per_block,7
+cluster_metal_1200,bench_macs_per_cycle,112
+cluster_metal_1200,cell_area_um2,3056.19
+cluster_metal_1200,core_area_um2,68137
+cluster_metal_1200,die_area_um2,69374.7
+cluster_metal_1200,excepted_endpoints,1978
+cluster_metal_1200,exceptions,15
+cluster_metal_1200,hold_slack_ns,0.008632
+cluster_metal_1200,mac_rate_margin,0
+cluster_metal_1200,max_delays_ns,12.8333
+cluster_metal_1200,period_ns,0.8333
+cluster_metal_1200,power_mw,123.884
+cluster_metal_1200,setup_slack_ns,0.025132
+cluster_metal_1200,synth_cells,13555
+cluster_metal_1200,timed_endpoints,22260
+cluster_metal_1200,wire_length_um,161670
 cluster_power,bench_fold_cycles,64
 cluster_power,bench_keys_per_block,7
 cluster_power,bench_macs_per_cycle,112
