@@ -151,5 +151,6 @@ views-check:
 	  --saif $(HANDOFF)/attn_cluster_virus.saif --netlist $(HANDOFF)/attn_cluster.v \
 	  --block-netlist $(HANDOFF)/attn_tile.v || status=1; \
 	$(HANDOFF_PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK) \
-	  --activity $(HANDOFF_WORK)/activity/activity.txt $(HANDOFF_MANIFEST_FLAGS) || status=1; \
+	  --activity $(HANDOFF_WORK)/activity/activity.txt $(HANDOFF_MANIFEST_FLAGS) \
+	  $(foreach figure,$(HANDOFF_FIGURES),--figure $(notdir $(figure))) || status=1; \
 	exit $$status
