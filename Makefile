@@ -26,7 +26,7 @@ test: ci
 # The testbench runs of each release and the layout steps go side by side, each group in order.
 # The benches with their mutants run ahead of the layouts. Beside all six groups, the sign-off command's mutant
 # runner once failed to start a bench run ("Text file busy").
-ci: model-test check-selftest islands-selftest
+ci: model-test check-selftest islands-selftest handoff-selftest
 	$(MAKE) -j 3 --output-sync=recurse ci-function ci-function-eco ci-function-metal SIGNOFF_JOBS=5
 	$(MAKE) -j 4 --output-sync=recurse ci-layout ci-power ci-1200 ci-spare
 	@echo "CI: every step passed"
@@ -67,6 +67,11 @@ ci-spare:
 # Reference model
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+# The hand-off manifest's list: a picture that a hand-off names must be in its folder
+.PHONY: handoff-selftest
+handoff-selftest:
+	$(PYTHON) -m pytest -q tests/test_handoff_manifest.py
 
 # Testbench, mutants and coverage on the RTL
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage

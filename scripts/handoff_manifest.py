@@ -100,12 +100,15 @@ def main():
     parser.add_argument("--activity", type=Path, help="figures of the activity run")
     parser.add_argument("--base", action="store_true", help="the spare-cell base's hand-off, with its extra files")
     parser.add_argument("--metal", action="store_true", help="a metal fix's hand-off, with its change file and layers")
+    parser.add_argument("--figure", action="append", default=[],
+                        help="a picture that the folder must hold (repeatable); a missing one is a problem")
     args = parser.parse_args()
 
     checks = read_checks(args.work)
     present = {path.name for path in args.folder.iterdir() if path.is_file()} - {MANIFEST}
-    listed = list(FILES) + (BASE_FILES if args.base else []) + (METAL_FILES if args.metal else []) + [(name, *FIGURE, []) for name in sorted(present)
-                            if re.search(r"(^|_)ir(_|\.png$)", name)]
+    figures = sorted(set(args.figure) | {name for name in present if re.search(r"(^|_)ir(_|\.png$)", name)})
+    listed = (list(FILES) + (BASE_FILES if args.base else []) + (METAL_FILES if args.metal else [])
+              + [(name, *FIGURE, []) for name in figures])
     names = {name for name, *_ in listed}
     problems = []
 
