@@ -697,7 +697,7 @@ without fill and taps. A dash means the stage did not produce the figure.
      - --
      - --
      - --
-     - none reported
+     - no marker stored
      - 0
      - --
      - metal_readonly.rst
@@ -712,10 +712,32 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,056
      - metal_readonly.rst
-   * - CI dry run, clean clone, empty HOME, beside the release run
+   * - CI dry run, clean clone, empty HOME, beside a first release run that was lost with the machine
      - 0bcc266
      - all CI groups, release 1.6's bench with mutants added
      - pass, 1,303 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - make signoff and make views, release 1.6, release run from a clean checkout
+     - 94584d4
+     - the twelve configurations of releases 1.0 to 1.5, cluster_metal_1200, cluster_metal_1125
+     - cluster_metal_1200 and cluster_metal_1125 PASS with frozen 0/0/0/0 and 16 nets rerouted, and every configuration at its release 1.5 verdict (cluster, cluster_eco1, cluster_power OPEN on their tool rows); own checks of every release pass; exit 0 in 10,707 s; views-metal, views-spare and views-1200 failed at their first call on the IR pictures (no matplotlib) and exit 0 when called again, the four other views exit 0
+     - +25.1 / +80.6 (fixed top)
+     - 0
+     - +8.6 / +8.6 (fixed top)
+     - no marker stored
+     - 0 beyond stock
+     - 3,056 (fixed top)
+     - signoff_release_1_6.rst
+   * - CI dry run, clean clone, empty HOME, after the release run
+     - 94584d4
+     - all CI groups
+     - pass, 801 s
      - --
      - --
      - --

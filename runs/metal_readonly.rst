@@ -87,8 +87,8 @@ nets, 5 of them new, lifted dont_touch on 5 cells, and reported the new paths fr
      - +1,559.9 ps
      - +93.3 ps
 
-With more than a nanosecond of setup and 93 ps of hold, and no overflow reported by the incremental route,
-we routed it.
+With more than a nanosecond of setup and 93 ps of hold, and no congestion marker stored by the incremental
+route (the two markers that the database carries are from release 1.5's own global route), we routed it.
 
 Routed
 ------
@@ -106,7 +106,8 @@ took some of them up to M7.
    :alt: Close-up of island 2 and the AHB-Lite slave's gates, with the changed nets' new wires by layer and release 1.5's wires dashed
 
 The close-up (``make figures-metal``, ``scripts/fix_picture.py`` on the development build's DEFs at 0bcc266)
-shows the rewired cells filled, the new wires by layer and release 1.5's wires of the same nets dashed.
+shows the rewired cells filled, the new wires by layer and release 1.5's wires of the same nets dashed. The same
+script on the release run's build at 94584d4 drew the same bytes.
 
 The layer comparison (``make metal-gds-layers``) found 1 of 291 cells changed, the top, on M1 to M7 and V1
 to V6 only. On a copy of the fixed GDS with one Active box added it fails (``metal-gds-layers-selftest``).
