@@ -32,3 +32,7 @@ one base layout for both grades with spare cells for metal-only fixes.
   gives the spare-cell base, one layout for both grades with spare-cell
   islands and a revision byte that metal can change, signed off at 833.3 ps
   and 888.8 ps beside releases 1.3 and 1.4.
+* `Release 1.6 <release_1.6.rst>`_ names the commit of the release run and
+  gives the first metal-only fix of that base, writes to read-only registers
+  answered with ERROR, signed off at 833.3 ps and 888.8 ps beside release
+  1.5.

@@ -273,6 +273,14 @@ does not use itself.
      - 1.72%
      - 1.51%
      - 3%
+   * - Release 1.6 at 833.3 ps: top, 123.88 mW the cluster
+     - 1.061%
+     - 0.932%
+     - 1.9%
+   * - Release 1.6 at 888.8 ps: top, 116.44 mW the cluster
+     - 0.998%
+     - 0.874%
+     - 1.9%
 
 The power is that of the bench's ``+test=virus`` run on the final netlists,
 with every clock gate forced open. It includes 0.07 mW in each tile for the
@@ -291,7 +299,11 @@ The 1.2 GHz grade keeps the same grid and bumps; its figures come from its own
 release run at 8de2501, and its hand-off carries the maps of its own layouts
 (``tile_1200_ir.png``, ``cluster_1200_ir.png``). Release 1.5 keeps the grid and bumps too; its figures
 come from its release run at 6dadfa4, and its hand-off carries the maps of
-its 833.3 ps runs (``tile_spare_ir.png``, ``cluster_spare_ir.png``).
+its 833.3 ps runs (``tile_spare_ir.png``, ``cluster_spare_ir.png``). Release 1.6's
+top drops as release 1.5's at both clocks, with the tile unchanged, so its
+combined figures are release 1.5's; they come from its release run at
+94584d4, and its hand-off carries the map of its fixed top at 833.3 ps
+(``cluster_metal_ir.png``).
 
 
 Thermal sensors
