@@ -208,8 +208,9 @@ from the same release run.
 The fix's own paths, with sign-off's parasitics, are far from both bars: setup +1,144.2 ps at SS and
 +1,569.0 ps at FF, hold +193.0 ps at SS and +94.5 ps at FF (``make metal-new-paths``, the same with both clocks'
 constraints, since every new path is on ``hclk``). At global route the fix stage had reported +1,122.2 ps and
-+93.3 ps. The top's hold at FF moved by 0.04 ps and the flat hold from 8.5 to 8.4 ps, at the same endpoint
-(``u_ahb_slave.request_wdata[24]`` on ``hclk``, 8.48 to 8.43 ps), in the slave beside the new wires. The
++93.3 ps. Sign-off's hold at FF moved from 8.671 to 8.632 ps (that path was not traced here), and the
+flat hold from 8.5 to 8.4 ps at the same endpoint as in release 1.5 (``u_ahb_slave.request_wdata[24]`` on
+``hclk``, 8.48 to 8.43 ps), in the slave beside the new wires. The
 tile's figures are release 1.5's (release 1.5 notes, section Figures): its runs in this call gave the same.
 
 Hand-off views
