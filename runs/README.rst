@@ -745,3 +745,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - --
      - --
      - --
+   * - CI dry run, clean clone, empty HOME, with the manifest's self-test
+     - 9975fe9
+     - all CI groups, handoff-selftest added
+     - pass, 777 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -141,6 +141,7 @@ hand-off targets were called again on the release run's clone and build after th
 ``views-1.1``, ``views-1.2`` and ``views`` listed 30 files each, ``views-1200`` 28, ``views-spare`` 34 and
 ``views-metal`` 36, each with no problem and exit 0. On a copy of release 1.6's hand-off without
 ``cluster_metal_ir.png`` the manifest said "cluster_metal_ir.png is missing" and exited 1.
+A CI dry run at 9975fe9, with that self-test, passed in 777 s.
 
 The committed pictures of the fix, ``doc/figures/cluster_metal_fix.png`` (made from the development build's
 DEFs) and ``doc/figures/cluster_metal_ir.png``, are byte for byte those made from the release run's build.
