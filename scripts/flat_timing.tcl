@@ -175,9 +175,22 @@ foreach side {max min} {
   report_checks -through $boundary -path_delay $side -format full_clock_expanded -fields {fanout capacitance slew}
 }
 
-set figure [format "setup %.1f ps, hold %.1f ps (across blocks %s and %s)" $setup $hold \
-  [dict get $crossing max] [dict get $crossing min]]
-if {$setup < 0 || $hold < 0} {
-  finish FAIL $figure
+# Bars
+# Setup is held to its bar at SS and hold at FF, for the whole design and for the paths across blocks alike.
+# Every other figure must not be negative, and a design without paths across blocks fails.
+set setup_bar [setting FLAT_SETUP_BAR_PS [expr {$corner eq "SS" ? 20 : 0}]]
+set hold_bar [setting FLAT_HOLD_BAR_PS [expr {$corner eq "FF" ? 5 : 0}]]
+set figure [format "setup %.1f ps, hold %.1f ps (across blocks %s and %s; bars %s and %s ps)" $setup $hold \
+  [dict get $crossing max] [dict get $crossing min] $setup_bar $hold_bar]
+set below {}
+foreach {name slack bar} [list setup $setup $setup_bar hold $hold $hold_bar \
+                            "setup across blocks" [dict get $crossing max] $setup_bar \
+                            "hold across blocks" [dict get $crossing min] $hold_bar] {
+  if {$slack eq "none" || $slack < $bar} {
+    lappend below $name
+  }
+}
+if {[llength $below]} {
+  finish FAIL "$figure, below the bar: [join $below {, }]"
 }
 finish PASS $figure
