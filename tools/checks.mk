@@ -223,6 +223,12 @@ check-selftest: $(SELFTEST_FIXTURES)
 	$(call selftest_case,flat_timing,clean,pass,$(SELFTEST_MINI) $(CHECK_TIMER) $(PROJECT_DIR)/scripts/flat_timing.tcl)
 	$(call selftest_case,flat_timing,tight_clock,fail,$(SELFTEST_MINI) FLAT_SDC=$(SELFTEST_CASES)/mini_tight.sdc \
 	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/flat_timing.tcl)
+	$(call selftest_case,flat_timing,clean_ff,pass,$(SELFTEST_MINI) FLAT_CORNER=FF \
+	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/flat_timing.tcl)
+	$(call selftest_case,flat_timing,setup_short,fail,$(SELFTEST_MINI) FLAT_SDC=$(SELFTEST_CASES)/mini_setup_short.sdc \
+	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/flat_timing.tcl)
+	$(call selftest_case,flat_timing,hold_short,fail,$(SELFTEST_MINI) FLAT_CORNER=FF \
+	  FLAT_SDC=$(SELFTEST_CASES)/mini_hold_short.sdc $(CHECK_TIMER) $(PROJECT_DIR)/scripts/flat_timing.tcl)
 	$(call selftest_case,flat_timing,missing_spef,fail,$(SELFTEST_MINI) FLAT_TOP_SPEF=$(SELFTEST)/none.spef \
 	  $(CHECK_TIMER) $(PROJECT_DIR)/scripts/flat_timing.tcl)
 	$(call selftest_case,clock_skew,clean,pass,$(SELFTEST_MINI) $(CHECK_TIMER) $(PROJECT_DIR)/scripts/check_skew.tcl)
