@@ -391,7 +391,9 @@ fixed phase.
 The constants are ``PHASE_M`` = 4, ``PHASE_L`` = 13, ``PHASE_O`` = 16 and
 ``PHASE_V`` = 76. They were fixed for ``KEYS`` = 10 and hold for every size
 from 6 to 10. Rows follow each other back to back, so the next row's phase 0
-is phase 64 of the current one. The state of a row spans phases 68 to 143, and
+is phase 64 of the current one. A row may also start later: its phase 0 may be
+any cycle from phase 64 of the previous row on, and the tiles fold rows at any
+such spacing. The state of a row spans phases 68 to 143, and
 on each lane it ends before the next row's state begins.
 
 Every lane, with all its fields and its valid, crosses a tile in exactly 3
@@ -545,8 +547,10 @@ During a fold the tile expects the l word at phase 77 (``s_valid``,
 ``s_first`` = 0), the output words at phases 80 to 143 with ``o_first`` at 80
 only, and the value words at phases 76 to 139 with ``v_first`` at 76 only. The
 mark leaving on output word 63 is the mark that arrived on it, ORed with this
-tile's fault for the row. An s or o word that arrives at a phase that belongs
-to no fold, and any word of a count-0 row, is forwarded unchanged. Unchanged
+tile's fault for the row. A fold reads the s lane only at phases 68 and 77,
+and an s word without ``s_first`` at any other phase passes unchanged, with no
+mark or fault. An s or o word that arrives at a phase that belongs to no fold,
+and any word of a count-0 row, is forwarded unchanged. Unchanged
 means bit for bit. Words that are not folded get no DAZ and no NaN
 canonicalization, whether their row has a count of 0, meets an empty slot or
 is not folded because of a fault.
@@ -632,7 +636,8 @@ normalized, and its mark leaves with it on output word 63.
    * - Count-1 row whose l word is +Inf or NaN without the sign bit
      - Every output word 0x00007FC0, row marked.
      - row's zero_sum
-   * - Count-1 row whose l word does not reach the east edge
+   * - Count-1 row whose l word does not reach the east edge, or reaches it
+       with ``s_first`` high
      - Treated as a zero sum.
      - row's zero_sum
    * - Output word with exponent field 255, normal l
@@ -710,8 +715,8 @@ following read sees it.
 
 The read-only write is decided from the address phase alone, in the slave's
 own clock domain, so it gets ERROR in the cycles of an address outside the
-map: one wait state while the slave decodes, then the two cycles of ERROR. It
-never waits for the core-side handshake. That holds while the core is in
+map: one wait state while the slave decodes, then the two cycles of ERROR. An
+access of the wrong size or alignment takes the same cycles. It never waits for the core-side handshake. That holds while the core is in
 reset, while an earlier core-side access is still returning its handshake, and
 in the first cycle after either reset ends, where the fabric reset adds its
 own wait states (section Fabric reset alone).
@@ -972,8 +977,11 @@ Fabric reset alone
      - While ``hresetn`` is low at the pin
      - After
    * - AHB port
-     - ``ahb_hreadyout`` high and ``ahb_hresp`` low. The master is in reset
-       and drives IDLE, and nothing is accepted.
+     - ``ahb_hreadyout`` high at once, as it comes from the pin.
+       ``ahb_hresp`` is decoded from the slave's state, so it keeps its value
+       (high in the middle of an ERROR) until the first ``hclk`` edge after
+       ``hresetn`` falls and is low from then on. The master is in reset and
+       drives IDLE, and nothing is accepted.
      - See the release window below.
    * - Waiting core-side access
      - Lost with the bus. The core drops its acknowledge.

@@ -72,7 +72,7 @@ reason = "the four-phase handshake: request, acknowledge and each side's reset a
 [[crossing]]
 scheme = "reset"
 from = ["u_fabric_reset_sync.stage_last"]
-reason = "the fabric's synchronized reset, seen by the core side only to drop its acknowledge"
+reason = "the fabric's synchronized reset, which the core side uses to drop its acknowledge and to hold back its accept of a request, through the same two-flop synchronizer as the request"
 
 [[crossing]]
 scheme = "qualified"
