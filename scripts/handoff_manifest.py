@@ -67,6 +67,15 @@ METAL_FILES = [
 ]
 # Its abstract and chains are also compared with release 1.5's.
 METAL_CHECKS = {"attn_cluster.lef": ["abstract_base"], "attn_cluster_chains.txt": ["chain_list_base"]}
+# Release 1.7 also fixes the tile in metal: its change file and layers, and its abstract and chains against
+# release 1.5's.
+TILE_FIX_FILES = [
+    ("attn_tile_changes.txt", "Change file of the tile's metal fix: instance, pin, net before and after",
+     "In the repository (``flow/metal``)", ["islands_tile"]),
+    ("attn_tile_layers_changed.txt", "Layers of the tile's GDS that the fix changed, against release 1.5's",
+     "``nan-gds-layers`` on the hand-off's GDS", ["gds_layers_tile"]),
+]
+TILE_FIX_CHECKS = {"attn_tile.lef": ["abstract_tile_base"], "attn_tile_chains.txt": ["chain_list_tile_base"]}
 FIGURE = ("IR drop map, copied from doc/figures", "``handoff-files``, copy")
 MANIFEST = "MANIFEST.rst"
 
@@ -100,6 +109,8 @@ def main():
     parser.add_argument("--activity", type=Path, help="figures of the activity run")
     parser.add_argument("--base", action="store_true", help="the spare-cell base's hand-off, with its extra files")
     parser.add_argument("--metal", action="store_true", help="a metal fix's hand-off, with its change file and layers")
+    parser.add_argument("--tile-fix", action="store_true",
+                        help="a metal fix of the tile as well, with the tile's change file and layers")
     parser.add_argument("--figure", action="append", default=[],
                         help="a picture that the folder must hold (repeatable); a missing one is a problem")
     args = parser.parse_args()
@@ -108,7 +119,7 @@ def main():
     present = {path.name for path in args.folder.iterdir() if path.is_file()} - {MANIFEST}
     figures = sorted(set(args.figure) | {name for name in present if re.search(r"(^|_)ir(_|\.png$)", name)})
     listed = (list(FILES) + (BASE_FILES if args.base else []) + (METAL_FILES if args.metal else [])
-              + [(name, *FIGURE, []) for name in figures])
+              + (TILE_FIX_FILES if args.tile_fix else []) + [(name, *FIGURE, []) for name in figures])
     names = {name for name, *_ in listed}
     problems = []
 
@@ -116,6 +127,8 @@ def main():
     for name, contents, made, wanted in listed:
         if args.metal:
             wanted = wanted + METAL_CHECKS.get(name, [])
+        if args.tile_fix:
+            wanted = wanted + TILE_FIX_CHECKS.get(name, [])
         if name not in present:
             problems.append(f"{name} is missing")
             rows.append([f"``{name}``", contents, made, "MISSING from the folder"])

@@ -53,3 +53,29 @@ def test_without_flag_a_missing_figure_goes_unseen(tmp_path):
     work.mkdir()
     result = run(folder, work)
     assert not [problem for problem in problems(result) if problem.endswith("_ir.png is missing")]
+
+
+def test_tile_fix_asks_for_the_tile_change_file_and_checks(tmp_path):
+    folder, work = tmp_path / "handoff", tmp_path / "work"
+    folder.mkdir()
+    work.mkdir()
+    (folder / "attn_tile.lef").write_text("")
+    result = run(folder, work, "--metal", "--tile-fix")
+    found = problems(result)
+    assert result.returncode == 1
+    assert "attn_tile_changes.txt is missing" in found
+    assert "attn_tile_layers_changed.txt is missing" in found
+    assert "abstract_tile_base NOT RUN for attn_tile.lef" in found
+
+
+def test_tile_fix_passes_its_checks(tmp_path):
+    folder, work = tmp_path / "handoff", tmp_path / "work"
+    folder.mkdir()
+    work.mkdir()
+    for name in ("attn_tile.lef", "attn_tile_changes.txt", "attn_tile_layers_changed.txt"):
+        (folder / name).write_text("")
+    for check in ("abstract_tile_base", "islands_tile", "gds_layers_tile", "readback_attn_tile"):
+        (work / f"{check}.check").write_text(f"CHECK {check} PASS\n")
+    result = run(folder, work, "--metal", "--tile-fix")
+    tile_fix = ("attn_tile.lef", "attn_tile_changes.txt", "attn_tile_layers_changed.txt")
+    assert not [problem for problem in problems(result) if problem.split()[0] in tile_fix or "tile_base" in problem]
