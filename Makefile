@@ -16,6 +16,7 @@ include tools/recode.mk
 include tools/spare.mk
 include tools/spare_fix.mk
 include tools/metal.mk
+include tools/nan.mk
 
 .PHONY: test ci model-test function function-tile function-cluster function-eco function-recode early early-tile early-cluster \
   floorplan-check cluster-floorplan-check tile-placed-check signoff views
@@ -109,6 +110,17 @@ function-metal: metal-sources
 	$(SIGNOFF) run signoff/cluster_metal_1200.toml --only $(FUNCTION_METAL_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/cluster_metal_1200.function
 
+# Release 1.7 on its patched copy: its bench patch after release 1.6's, with mutants and coverage in the tile
+# and at the top
+FUNCTION_NAN_CHECKS ?= $(FUNCTION_CHECKS)
+
+.PHONY: function-nan
+function-nan: nan-sources
+	$(SIGNOFF) run signoff/tile_nan_1200.toml --only $(FUNCTION_NAN_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/tile_nan_1200.function
+	$(SIGNOFF) run signoff/cluster_nan_1200.toml --only $(FUNCTION_NAN_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/cluster_nan_1200.function
+
 # Constraints and taps of every level before routing
 early: early-tile early-cluster
 
@@ -140,7 +152,7 @@ cluster-floorplan-check: early-cluster
 	$(PYTHON) scripts/check_cluster_floorplan.py $(BUILD_DIR)/cluster/placed.def $(TILE_BUILD)/attn_tile.lef \
 	  flow/cluster/config.mk
 
-# Releases 1.0 to 1.6 from a clean checkout to GDS, then sign-off and the project's own checks of each
+# Releases 1.0 to 1.7 from a clean checkout to GDS, then sign-off and the project's own checks of each
 # Each level is built with its abstract and timing views before its sign-off run, so that the hand-off targets
 # find every file and take the judged GDS as it is.
 # Every step runs even when an earlier one fails, so that one call shows every miss; the call fails at the end.
@@ -187,6 +199,16 @@ signoff:
 	$(SIGNOFF) run signoff/cluster_metal_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/cluster_metal_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks-metal || status=1; \
+	$(MAKE) nan-sources tile-nan-synth cluster-nan-synth || status=1; \
+	$(MAKE) tile-nan-global || status=1; \
+	$(MAKE) tile-nan-views || status=1; \
+	$(SIGNOFF) run signoff/tile_nan_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/tile_nan_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) cluster-nan-global || status=1; \
+	$(MAKE) cluster-nan-views || status=1; \
+	$(SIGNOFF) run signoff/cluster_nan_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/cluster_nan_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k checks-nan || status=1; \
 	exit $$status
 
 # The project's own checks on release 1.1: the same scripts on the ECO's final netlist, layout and parasitics,
@@ -673,6 +695,7 @@ ISLANDS_TILE_DEF ?= $(TILE_SPARE_BUILD)/placed.def
 ISLANDS_CLUSTER_DEF ?= $(CLUSTER_SPARE_BUILD)/placed.def
 ISLANDS_OUT ?= $(BUILD_DIR)/checks_spare
 ISLANDS_FLAGS ?=
+ISLANDS_TILE_FLAGS ?=
 
 .PHONY: tile-spare-floorplan-check early-tile-spare islands-tile islands-cluster islands-selftest
 tile-spare-floorplan-check:
@@ -685,7 +708,7 @@ islands-tile:
 	mkdir -p $(ISLANDS_OUT)
 	$(PYTHON) scripts/check_islands.py --name islands_tile --def $(ISLANDS_TILE_DEF) \
 	  --lef $(PROJECT_DIR)/views/thermal_sensor.lef --islands $(SPARE_TILE_ISLANDS) \
-	  --reach $(SPARE_TILE_REACH) --report $(ISLANDS_OUT)/islands_tile.txt
+	  --reach $(SPARE_TILE_REACH) $(ISLANDS_TILE_FLAGS) --report $(ISLANDS_OUT)/islands_tile.txt
 
 islands-cluster:
 	mkdir -p $(ISLANDS_OUT)
@@ -1042,5 +1065,225 @@ views-metal: have-tile-views have-cluster-views spare-sources metal-sources
 	for step in handoff-activity views-check views-pins views-pins-selftest views-corners views-corners-selftest \
 	  views-signed views-signed-selftest; do \
 	  $(MAKE) $$step $(HANDOFF_METAL) || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.7: each NaN event by its own word's valid, in metal on release 1.5's tile, and revision 0x04 in metal
+# on release 1.6's top. The fixes are drawn by the include of the flow's commands; the targets below judge them.
+
+# Layers of each level's fixed GDS against its base's: release 1.5's tile and release 1.6's top
+NAN_CHECK = $(BUILD_DIR)/checks_nan
+NAN_TILE_GDS ?= $(TILE_NAN_BUILD)/final.gds
+NAN_CLUSTER_GDS ?= $(CLUSTER_NAN_BUILD)/final.gds
+
+.PHONY: nan-gds-layers nan-gds-layers-selftest
+nan-gds-layers:
+	mkdir -p $(NAN_CHECK)
+	status=0; \
+	for level in tile:attn_tile:$(TILE_SPARE_BUILD)/final.gds:$(NAN_TILE_GDS) \
+	  cluster:attn_cluster:$(CLUSTER_METAL_BUILD)/final.gds:$(NAN_CLUSTER_GDS); do \
+	  set -- $$(echo $$level | tr : ' '); \
+	  $(HANDOFF_KLAYOUT_PYTHON) scripts/compare_gds_layers.py --base $$3 --fixed $$4 --top $$2 \
+	    --report $(NAN_CHECK)/layers_changed_$$1.txt > $(NAN_CHECK)/gds_layers_$$1.out 2>&1 || status=1; \
+	  sed "s/^CHECK gds_layers /CHECK gds_layers_$$1 /" $(NAN_CHECK)/gds_layers_$$1.out; \
+	done; \
+	exit $$status
+
+nan-gds-layers-selftest:
+	mkdir -p $(NAN_CHECK)
+	$(HANDOFF_KLAYOUT_PYTHON) scripts/compare_gds_layers.py --base $(TILE_SPARE_BUILD)/final.gds \
+	  --fixed $(TILE_NAN_BUILD)/final.gds --top attn_tile --selftest-copy $(NAN_CHECK)/base_layer_changed_tile.gds
+	if $(MAKE) -s nan-gds-layers NAN_TILE_GDS=$(NAN_CHECK)/base_layer_changed_tile.gds NAN_CHECK=$(NAN_CHECK)/selftest; \
+	then echo "SELFTEST FAIL gds_layers_tile passed a base layer changed"; exit 1; \
+	else echo "SELFTEST PASS gds_layers_tile failed on a base layer changed"; fi
+
+# The project's own checks on both fixed levels at each clock: the same scripts on the final netlists, layouts and
+# parasitics of that clock's sign-off runs
+nan_check_settings = CHECK_BUILD=$(BUILD_DIR)/checks_nan_$(1) HOLD_BUDGET_PS=-12 CHECK_SDC_PREFIX=$(2) \
+  TILE_DESIGN=$(SPARE_SIGNOFF)/tile_nan_$(1)/layout/final.def \
+  TILE_NETLIST_FINAL=$(SPARE_SIGNOFF)/tile_nan_$(1)/layout/final.v \
+  TILE_SPEF=$(SPARE_SIGNOFF)/tile_nan_$(1)/parasitics/CORNER.spef TILE_LEF=$(TILE_NAN_BUILD)/attn_tile.lef \
+  CLUSTER_DESIGN=$(SPARE_SIGNOFF)/cluster_nan_$(1)/layout/final.def \
+  CLUSTER_NETLIST_FINAL=$(SPARE_SIGNOFF)/cluster_nan_$(1)/layout/final.v \
+  CLUSTER_SPEF=$(SPARE_SIGNOFF)/cluster_nan_$(1)/parasitics/CORNER.spef \
+  SCAN_SPARE_FLOPS_TILE=$(SPARE_TILE_FLOPS) SCAN_SPARE_FLOPS_CLUSTER=$(SPARE_CHAINED_FLOPS) \
+  FOURSTATE_SOURCES="$(NAN_SOURCES)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv %/thermal_sensor.sv, \
+    $(patsubst $(PROJECT_DIR)/rtl/%,$(NAN_SOURCES)/rtl/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+    $(NAN_SOURCES)/rtl/attn_revision.sv)"
+
+# The tile fix's new paths at SS and FF, flat with both levels' parasitics from each clock's sign-off runs and
+# that clock's constraints. A report for the run record.
+NAN_NEW_NETS = u_tile_0_0/nan_* u_tile_0_0/u_score_array._04511_ u_tile_0_0/u_value_array._3267_
+
+.PHONY: nan-new-paths
+nan-new-paths:
+	mkdir -p $(NAN_CHECK)
+	status=0; \
+	for pair in 1200:cluster_1200 1125:cluster; do \
+	  for corner in SS FF; do \
+	    HOLD_PATH_VIEW=flat FLAT_TOP=attn_cluster FLAT_CORNER=$$corner \
+	      FLAT_NETLISTS="$(SPARE_SIGNOFF)/cluster_nan_$${pair%%:*}/layout/final.v $(SPARE_SIGNOFF)/tile_nan_$${pair%%:*}/layout/final.v" \
+	      FLAT_TOP_SPEF=$(SPARE_SIGNOFF)/cluster_nan_$${pair%%:*}/parasitics/$$corner.spef \
+	      FLAT_BLOCKS=attn_tile=$(SPARE_SIGNOFF)/tile_nan_$${pair%%:*}/parasitics/$$corner.spef \
+	      FLAT_SDC=$(PROJECT_DIR)/constraints/$${pair##*:}_func.sdc \
+	      FLAT_LIBS=$(PROJECT_DIR)/views/thermal_sensor_$$(echo $$corner | tr A-Z a-z).lib \
+	      HOLD_PATH_THROUGH='$(NAN_NEW_NETS)' \
+	      $(CHECK_TIMER) $(PROJECT_DIR)/scripts/hold_path_report.tcl \
+	      > $(NAN_CHECK)/new_paths_$${pair%%:*}_$$corner.log 2>&1 || status=1; \
+	    grep -h '^THROUGH\|^CHECK' $(NAN_CHECK)/new_paths_$${pair%%:*}_$$corner.log | sed "s/^/$${pair%%:*} /"; \
+	  done; \
+	done; \
+	exit $$status
+
+# The spares that each fix uses, and revision 0x04. The top keeps release 1.6's five.
+NAN_TILE_SPARES = spare_12_nand_0,spare_12_nand_1,spare_12_nor_0,spare_12_inv_0,spare_12_oai,spare_13_nand_0,\
+spare_14_nand_0,spare_14_nor_0,spare_14_inv_0
+NAN_REVISION = 0x04
+
+# No flop is used, so the chains, traced through the fixed netlists, must equal release 1.5's lists at both levels.
+NAN_CHAINS ?= $(BUILD_DIR)/checks_nan_1200/scan_cluster/chain_list.txt
+NAN_TILE_CHAINS ?= $(BUILD_DIR)/checks_nan_1200/scan_tile/chain_list.txt
+NAN_BASE_TILE_CHAINS = $(BUILD_DIR)/checks_spare_1200/scan_tile/chain_list.txt
+
+.PHONY: checks-nan checks-nan-1200 checks-nan-1125 nan-chains islands-nan
+checks-nan-1200: nan-sources
+	$(MAKE) -k check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(call nan_check_settings,1200,cluster_1200)
+
+checks-nan-1125: nan-sources
+	$(MAKE) -k check-slvt check-scan check-flat-timing check-skew check-hold-budget \
+	  $(call nan_check_settings,1125,cluster)
+
+nan-chains:
+	status=0; \
+	$(MAKE) -s metal-chains METAL_CHAINS=$(NAN_CHAINS) || status=1; \
+	if [ -f $(NAN_TILE_CHAINS) ] && [ -f $(NAN_BASE_TILE_CHAINS) ] && cmp -s $(NAN_TILE_CHAINS) $(NAN_BASE_TILE_CHAINS); then \
+	  echo "CHECK chain_list_tile_base PASS $$(wc -l < $(NAN_TILE_CHAINS)) flops in the same chains and order as release 1.5"; \
+	else echo "CHECK chain_list_tile_base FAIL the tile's chains differ from release 1.5's list, or a list is missing"; \
+	  status=1; fi; \
+	exit $$status
+
+islands-nan:
+	status=0; \
+	$(MAKE) islands-tile ISLANDS_TILE_DEF=$(SPARE_SIGNOFF)/tile_nan_1200/layout/final.def \
+	  ISLANDS_TILE_FLAGS="--expect-used $(NAN_TILE_SPARES)" || status=1; \
+	$(MAKE) islands-cluster ISLANDS_CLUSTER_DEF=$(SPARE_SIGNOFF)/cluster_nan_1200/layout/final.def \
+	  ISLANDS_FLAGS="--revision-value $(NAN_REVISION) --expect-used $(METAL_USED_SPARES)" || status=1; \
+	exit $$status
+
+checks-nan: nan-sources
+	status=0; \
+	$(MAKE) checks-nan-1200 || status=1; \
+	$(MAKE) checks-nan-1125 || status=1; \
+	$(MAKE) check-fourstate $(call nan_check_settings,1200,cluster_1200) || status=1; \
+	for step in nan-chains islands-nan nan-gds-layers nan-gds-layers-selftest nan-new-paths; do \
+	  $(MAKE) $$step || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off of release 1.7, in a folder of its own: both fixed levels' GDS, abstracts, netlists and timing views,
+# the parasitics and IR maps of their 833.3 ps sign-off runs, the constraints of both clocks, the power-virus
+# activity of the patched copy's bench, the chain lists, the islands' lists with the spares that the fixes used,
+# both change files and the layers that changed. Both abstracts must equal release 1.5's, and their pins those
+# of 1.0.
+HANDOFF_NAN_DIR = $(BUILD_DIR)/handoff_nan
+HANDOFF_NAN_WORK = $(BUILD_DIR)/handoff_nan_work
+FIGURES_NAN ?= $(BUILD_DIR)/figures_nan
+HANDOFF_NAN = HANDOFF=$(HANDOFF_NAN_DIR) HANDOFF_WORK=$(HANDOFF_NAN_WORK) \
+  HANDOFF_CLUSTER=$(CLUSTER_NAN_BUILD) HANDOFF_CLUSTER_SIGNOFF=$(BUILD_DIR)/signoff/cluster_nan_1200 \
+  HANDOFF_TILE=$(TILE_NAN_BUILD) HANDOFF_TILE_SIGNOFF=$(BUILD_DIR)/signoff/tile_nan_1200 HANDOFF_SOURCES=$(NAN_SOURCES) \
+  HANDOFF_SDC_PREFIX=cluster_1200 HANDOFF_POWER_REPORT=$(BUILD_DIR)/signoff/tile_nan_1200/report.json \
+  HANDOFF_FIGURES="$(FIGURES_NAN)/tile_nan_ir.png $(FIGURES_NAN)/cluster_nan_ir.png" \
+  PINS_CLUSTER_LEF=$(CLUSTER_NAN_BUILD)/attn_cluster.lef PINS_TILE_LEF=$(TILE_NAN_BUILD)/attn_tile.lef \
+  HANDOFF_SIGNED_REPORT=$(BUILD_DIR)/signoff/cluster_nan_1200/report.json HANDOFF_SIGNED_CLUSTER=build/cluster_nan \
+  HANDOFF_SIGNED_TILE=build/tile_nan HANDOFF_MANIFEST_FLAGS="--base --metal --tile-fix"
+
+.PHONY: views-nan figures-nan figures-nan-ir handoff-nan-lists views-nan-abstract views-nan-abstract-selftest
+figures-nan-ir:
+	mkdir -p $(FIGURES_NAN)
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/tile_nan_1200/ir $(FIGURES_NAN)/tile_nan_ir.png \
+	  --title "Tile of release 1.7 at the power virus, 833.3 ps, TT"
+	$(PYTHON) scripts/ir_map.py $(BUILD_DIR)/signoff/cluster_nan_1200/ir $(FIGURES_NAN)/cluster_nan_ir.png \
+	  --title "Cluster of release 1.7 at the power virus, 833.3 ps, TT"
+
+# A close-up of the tile's fix over release 1.5's wires, for the documents
+figures-nan: figures-nan-ir
+	$(PYTHON) scripts/fix_picture.py --def $(TILE_NAN_BUILD)/final.def --base $(TILE_SPARE_BUILD)/final.def \
+	  --changes $(TILE_NAN_CHANGES) --out $(FIGURES_NAN)/tile_nan_fix.png \
+	  --title "Release 1.7: islands 12 to 14 rewired into the score array"
+
+# Chain lists, islands' lists, change files and layers, each with its check's result
+handoff-nan-lists:
+	mkdir -p $(HANDOFF_NAN_WORK)
+	status=0; \
+	for pair in $(BUILD_DIR)/checks_nan_1200/scan_cluster/chain_list.txt:attn_cluster_chains.txt \
+	  $(BUILD_DIR)/checks_nan_1200/scan_tile/chain_list.txt:attn_tile_chains.txt \
+	  $(CLUSTER_NAN_CHANGES):attn_cluster_changes.txt $(TILE_NAN_CHANGES):attn_tile_changes.txt; do \
+	  if [ -f $${pair%%:*} ]; then cp $${pair%%:*} $(HANDOFF_NAN_DIR)/$${pair##*:}; \
+	  else echo "handoff-nan-lists: no $${pair%%:*}, run make checks-spare checks-nan"; status=1; fi; \
+	done; \
+	$(MAKE) -s nan-chains > $(HANDOFF_NAN_WORK)/chains_base.out || status=1; \
+	grep '^CHECK chain_list_base ' $(HANDOFF_NAN_WORK)/chains_base.out > $(HANDOFF_NAN_WORK)/chain_list_base.check; \
+	grep '^CHECK chain_list_tile_base ' $(HANDOFF_NAN_WORK)/chains_base.out > $(HANDOFF_NAN_WORK)/chain_list_tile_base.check; \
+	$(MAKE) -s islands-tile ISLANDS_OUT=$(HANDOFF_NAN_WORK) ISLANDS_TILE_FLAGS="--expect-used $(NAN_TILE_SPARES)" \
+	  ISLANDS_TILE_DEF=$(BUILD_DIR)/signoff/tile_nan_1200/layout/final.def > $(HANDOFF_NAN_WORK)/islands_tile.check || status=1; \
+	$(MAKE) -s islands-cluster ISLANDS_OUT=$(HANDOFF_NAN_WORK) \
+	  ISLANDS_CLUSTER_DEF=$(BUILD_DIR)/signoff/cluster_nan_1200/layout/final.def \
+	  ISLANDS_FLAGS="--revision-value $(NAN_REVISION) --expect-used $(METAL_USED_SPARES)" \
+	  > $(HANDOFF_NAN_WORK)/islands_cluster.check || status=1; \
+	$(MAKE) -s nan-gds-layers NAN_TILE_GDS=$(HANDOFF_NAN_DIR)/attn_tile.gds NAN_CLUSTER_GDS=$(HANDOFF_NAN_DIR)/attn_cluster.gds \
+	  NAN_CHECK=$(HANDOFF_NAN_WORK) > $(HANDOFF_NAN_WORK)/gds_layers.out || status=1; \
+	grep '^CHECK gds_layers_tile ' $(HANDOFF_NAN_WORK)/gds_layers.out > $(HANDOFF_NAN_WORK)/gds_layers_tile.check; \
+	grep '^CHECK gds_layers_cluster ' $(HANDOFF_NAN_WORK)/gds_layers.out | sed 's/^CHECK gds_layers_cluster /CHECK gds_layers /' \
+	  > $(HANDOFF_NAN_WORK)/gds_layers.check; \
+	grep -h '^CHECK' $(addprefix $(HANDOFF_NAN_WORK)/,chain_list_base.check chain_list_tile_base.check islands_tile.check \
+	  islands_cluster.check gds_layers_tile.check gds_layers.check); \
+	cp $(HANDOFF_NAN_WORK)/islands_tile.txt $(HANDOFF_NAN_DIR)/attn_tile_islands.txt || status=1; \
+	cp $(HANDOFF_NAN_WORK)/islands_cluster.txt $(HANDOFF_NAN_DIR)/attn_cluster_islands.txt || status=1; \
+	cp $(HANDOFF_NAN_WORK)/layers_changed_cluster.txt $(HANDOFF_NAN_DIR)/attn_cluster_layers_changed.txt || status=1; \
+	cp $(HANDOFF_NAN_WORK)/layers_changed_tile.txt $(HANDOFF_NAN_DIR)/attn_tile_layers_changed.txt || status=1; \
+	exit $$status
+
+# Both abstracts against release 1.5's, byte for byte and pin by pin
+NAN_ABSTRACTS ?= $(HANDOFF_NAN_DIR)/attn_cluster.lef $(HANDOFF_NAN_DIR)/attn_tile.lef
+
+views-nan-abstract:
+	mkdir -p $(HANDOFF_NAN_WORK)
+	@status=0; \
+	for pair in abstract_base:$(CLUSTER_SPARE_BUILD)/attn_cluster.lef:$(word 1,$(NAN_ABSTRACTS)) \
+	  abstract_tile_base:$(TILE_SPARE_BUILD)/attn_tile.lef:$(word 2,$(NAN_ABSTRACTS)); do \
+	  set -- $$(echo $$pair | tr : ' '); \
+	  if cmp -s $$2 $$3 && $(PYTHON) scripts/compare_pins.py $$2 $$3 > /dev/null; \
+	  then echo "CHECK $$1 PASS $$(basename $$3) equals release 1.5's" > $(HANDOFF_NAN_WORK)/$$1.check; \
+	  else echo "CHECK $$1 FAIL $$(basename $$3) differs from release 1.5's" > $(HANDOFF_NAN_WORK)/$$1.check; status=1; fi; \
+	  cat $(HANDOFF_NAN_WORK)/$$1.check; \
+	done; \
+	exit $$status
+
+# The comparison must fail on a copy of the tile's abstract with one pin shape moved by a track.
+views-nan-abstract-selftest:
+	mkdir -p $(BUILD_DIR)/checks_nan
+	awk '!done && /^ *RECT/ { $$2 = $$2 + 0.036; done = 1 } { print }' $(word 2,$(NAN_ABSTRACTS)) \
+	  > $(BUILD_DIR)/checks_nan/moved_pin_attn_tile.lef
+	if $(MAKE) -s views-nan-abstract NAN_ABSTRACTS="$(word 1,$(NAN_ABSTRACTS)) $(BUILD_DIR)/checks_nan/moved_pin_attn_tile.lef" \
+	  HANDOFF_NAN_WORK=$(BUILD_DIR)/checks_nan; \
+	then echo "SELFTEST FAIL abstract_tile_base passed a moved pin"; exit 1; \
+	else echo "SELFTEST PASS abstract_tile_base failed on a moved pin"; fi
+
+views-nan: have-tile-views have-cluster-views spare-sources nan-sources
+	status=0; \
+	[ -f $(TILE_NAN_BUILD)/attn_tile_fast.lib ] || $(MAKE) tile-nan-views || status=1; \
+	[ -f $(CLUSTER_NAN_BUILD)/attn_cluster_fast.lib ] && [ -f $(CLUSTER_NAN_BUILD)/attn_cluster.lef ] || \
+	  $(MAKE) cluster-nan-views || status=1; \
+	$(MAKE) figures-nan-ir || status=1; \
+	for step in handoff-files handoff-tile-power handoff-sdc; do \
+	  $(MAKE) $$step $(HANDOFF_NAN) || status=1; \
+	done; \
+	$(MAKE) handoff-sdc views-check-sdc $(HANDOFF_NAN) HANDOFF_SDC_PREFIX=cluster HANDOFF_SDC_SUFFIX=_1125 || status=1; \
+	$(MAKE) handoff-nan-lists views-nan-abstract views-nan-abstract-selftest || status=1; \
+	$(MAKE) views-chains HANDOFF_SPARE_DIR=$(HANDOFF_NAN_DIR) HANDOFF_SPARE_WORK=$(HANDOFF_NAN_WORK) || status=1; \
+	for step in handoff-activity views-check views-pins views-pins-selftest views-corners views-corners-selftest \
+	  views-signed views-signed-selftest; do \
+	  $(MAKE) $$step $(HANDOFF_NAN) || status=1; \
 	done; \
 	exit $$status

@@ -1,0 +1,88 @@
+{
+ "top": "attn_tile",
+ "files": [
+  "build/nan/src/rtl/attn_pkg.sv",
+  "build/nan/src/rtl/attn_clock_gate.sv",
+  "build/nan/src/rtl/attn_leading_zeros.sv",
+  "build/nan/src/rtl/attn_exp2_table.sv",
+  "build/nan/src/rtl/attn_exp2.sv",
+  "build/nan/src/rtl/attn_score_array.sv",
+  "build/nan/src/rtl/attn_softmax.sv",
+  "build/nan/src/rtl/attn_value_array.sv",
+  "build/nan/src/rtl/attn_rescale.sv",
+  "build/nan/src/rtl/thermal_sensor.sv",
+  "build/nan/src/rtl/attn_tile.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.8333,
+   "target_ns": 0.8333
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "attn_cluster_tb",
+  "files": [
+   "build/nan/src/rtl/attn_sync.sv",
+   "build/nan/src/rtl/attn_reset_sync.sv",
+   "build/nan/src/rtl/attn_normalizer.sv",
+   "build/nan/src/rtl/attn_west_edge.sv",
+   "build/nan/src/rtl/attn_north_edge.sv",
+   "build/nan/src/rtl/attn_south_edge.sv",
+   "build/nan/src/rtl/attn_east_edge.sv",
+   "build/nan/src/rtl/attn_revision.sv",
+   "build/nan/src/rtl/attn_ahb_slave.sv",
+   "build/nan/src/rtl/attn_ctrl_core.sv",
+   "build/nan/src/rtl/attn_cluster.sv",
+   "build/nan/src/tb/attn_ref_pkg.sv",
+   "build/nan/src/tb/attn_cluster_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_tile_0_0",
+  "plusargs": [
+   "+test=virus",
+   "+test=vectors",
+   "+test=folds",
+   "+test=latency",
+   "+test=framing",
+   "+test=special",
+   "+test=registers",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=readonly",
+   "+test=nan_events",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/attn_model.py",
+ "macros": [
+  "thermal_sensor"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/tile/config.mk",
+  "sdc": [
+   "constraints/tile.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_fold_cycles",
+  "claimed": 64
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
