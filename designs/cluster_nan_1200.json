@@ -71,7 +71,6 @@
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=readonly",
-   "+test=nan_events",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]

@@ -110,7 +110,14 @@ diff -ru a/tb/attn_cluster_tb.sv b/tb/attn_cluster_tb.sv
    // Random traffic in chunks, each followed by a STATUS check
    task automatic test_random();
      int chunks;
-@@ -3621,6 +3714,7 @@
+@@ -3616,11 +3709,13 @@
+       "folds": fork test_folds(); join
+       "latency": fork test_latency(); join
+       "framing": fork test_framing(); join
+-      "special": fork test_special(); join
++      // The NaN events follow the special values in one run, since a bench keeps to twelve runs.
++      "special": fork begin test_special(); test_nan_events(); end join
+       "registers": fork test_registers(); join
        "core_reset": fork test_core_reset(); join
        "fabric_reset": fork test_fabric_reset(); join
        "readonly": fork test_readonly(); join
