@@ -36,9 +36,11 @@ ci: model-test check-selftest islands-selftest handoff-selftest
 ci-function:
 	$(MAKE) -j 1 function-tile function-cluster
 
-# Release 1.6's bench, with the read-only writes, its mutants and coverage on the patched copy
+# The benches of releases 1.6 and 1.7, the read-only writes and then the NaN events, with mutants and coverage on
+# each patched copy
 ci-function-metal:
 	$(MAKE) -j 1 function-metal
+	$(MAKE) -j 1 function-nan
 
 # Release 1.1's bench with mutants and coverage, and the locked bench alone on release 1.3's recoded copy
 ci-function-eco:

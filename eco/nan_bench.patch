@@ -10,17 +10,22 @@ diff -ru a/tb/attn_cluster_tb.sv b/tb/attn_cluster_tb.sv
    localparam logic [31:0] STATUS_USED = 32'h0003_FFFF;
  
    localparam logic [31:0] FP32_ZERO = 32'h0000_0000;
-@@ -3535,6 +3535,99 @@
+@@ -3535,6 +3535,130 @@
      check_held("after core resets");
    endtask
  
-+  // NaN codes on otherwise idle lanes, each case alone between STATUS clears and compared in full
-+  localparam int NAN_CASES = 6;
++  // NaN codes on otherwise idle lanes, each case alone between STATUS clears
++  localparam int NAN_CASES = 7;
 +  localparam int NAN_CASE_SLOTS = 8;
 +  localparam int NAN_CLEAR_LEAD = 100;
 +  localparam int NAN_READ_DELAY = 4 * DIM;
++  localparam int NAN_IDLE_READ = 48;
 +  localparam logic [31:0] NAN_STATUS [NAN_CASES] = '{32'h0000_0F00, 32'h0000_4400, 32'h0000_F000, 32'h0000_2222,
-+                                                     32'h0000_1111, 32'h0000_4400};
++                                                     32'h0000_1111, 32'h0000_4400, 32'h0000_8800};
++
++  // A value word outside every row marks no row, but what it does to the framing check is left open, so
++  // only the nan bits of that case are compared.
++  localparam logic [31:0] NAN_COMPARE [NAN_CASES] = '{'1, '1, '1, '1, '1, '1, 32'h0000_FF00};
 +
 +  // whole rows and blocks in every tile, first passes with counts of 1 to 3
 +  function automatic void nan_fold_slot(input int slot, input int variant);
@@ -41,12 +46,30 @@ diff -ru a/tb/attn_cluster_tb.sv b/tb/attn_cluster_tb.sv
 +    stim_v[column][t].first = first;
 +  endfunction
 +
++  task automatic nan_status_read(input int n, input string when, input logic [31:0] expected,
++                                 input logic [31:0] compare);
++    logic [31:0] data;
++    ahb_result_t result;
++    read_register(ADDR_STATUS, data, result);
++    if (result != OKAY) begin
++      fail($sformatf("NaN case %0d%s: STATUS read got %s", n + 1, when, result.name()));
++      return;
++    end
++    $display("NaN case %0d%s: STATUS 0x%08h, expected 0x%08h in bits 0x%08h", n + 1, when, data, expected, compare);
++    if ((data & compare) !== (expected & compare)) begin
++      fail($sformatf("NaN case %0d%s: STATUS 0x%08h, expected 0x%08h in bits 0x%08h", n + 1, when, data, expected,
++                     compare));
++    end
++    // the model judges the same read after the run
++    model_reads.push_back('{cycle: cycle, address: ADDR_STATUS, value: data, compare: STATUS_USED & compare});
++  endtask
++
 +  task automatic test_nan_events();
 +    int slot;
 +    int start;
++    int t;
 +    logic [8*KEYS-1:0] keys;
-+    logic [31:0] data;
-+    ahb_result_t result;
++    logic [8*KEYS-1:0] values;
 +    traffic_base = cycle + 2 * DIM;
 +    for (int n = 0; n < NAN_CASES; n++) begin
 +      slot = NAN_CASE_SLOTS * n;
@@ -76,9 +99,22 @@ diff -ru a/tb/attn_cluster_tb.sv b/tb/attn_cluster_tb.sv
 +          set_value_code(0, slot, 0, 3, 8'h7F, 1'b0);
 +        end
 +        // NaN in value 3 of column 2 at dimension 23, framed right
-+        default: begin
++        5: begin
 +          nan_fold_slot(slot, 2);
 +          set_value_code(2, slot, 23, 3, 8'h7F, 1'b0);
++        end
++        // lone value word at dimension 0 on column 3, NaN in the last value
++        default: begin
++          values = {KEYS{8'h38}};
++          values[8*(KEYS-1) +: 8] = 8'h7F;
++          put_v(3, column_time(3, slot) + PHASE_V, 1'b1, values);
++
++          // The pins keep the NaN code with valid low for the rest of the case.
++          t = column_time(3, slot) + PHASE_V + 1;
++          while (t < row_time(0, slot + NAN_CASE_SLOTS) - NAN_CLEAR_LEAD && t < CYCLES) begin
++            stim_v[3][t].data = values;
++            t++;
++          end
 +        end
 +      endcase
 +    end
@@ -92,17 +128,12 @@ diff -ru a/tb/attn_cluster_tb.sv b/tb/attn_cluster_tb.sv
 +        fail($sformatf("bench schedule: STATUS cleared at cycle %0d, case %0d starts at %0d", cycle, n + 1, start));
 +      end
 +      run_until(start + NAN_READ_DELAY);
-+      read_register(ADDR_STATUS, data, result);
-+      if (result != OKAY) begin
-+        fail($sformatf("NaN case %0d: STATUS read got %s", n + 1, result.name()));
-+        continue;
-+      end
-+      $display("NaN case %0d: STATUS 0x%08h, expected 0x%08h", n + 1, data, NAN_STATUS[n]);
-+      if (data !== NAN_STATUS[n]) begin
-+        fail($sformatf("NaN case %0d: STATUS 0x%08h, expected 0x%08h", n + 1, data, NAN_STATUS[n]));
-+      end
-+      // the model judges the same read after the run
-+      model_reads.push_back('{cycle: cycle, address: ADDR_STATUS, value: data, compare: STATUS_USED});
++      nan_status_read(n, "", NAN_STATUS[n], NAN_COMPARE[n]);
++
++      // Idle lanes keep their last word in every tile, which may be the NaN. Clear again and expect nothing more.
++      clear_status('1);
++      run_until(cycle + NAN_IDLE_READ);
++      nan_status_read(n, " after the lanes went idle", '0, '1);
 +    end
 +    run_until(cycle + 8);
 +  endtask
@@ -110,7 +141,7 @@ diff -ru a/tb/attn_cluster_tb.sv b/tb/attn_cluster_tb.sv
    // Random traffic in chunks, each followed by a STATUS check
    task automatic test_random();
      int chunks;
-@@ -3616,11 +3709,13 @@
+@@ -3616,11 +3740,13 @@
        "folds": fork test_folds(); join
        "latency": fork test_latency(); join
        "framing": fork test_framing(); join
