@@ -1142,12 +1142,12 @@ NAN_TILE_SPARES = spare_12_nand_0,spare_12_nand_1,spare_12_nor_0,spare_12_inv_0,
 spare_14_nand_0,spare_14_nor_0,spare_14_inv_0
 NAN_REVISION = 0x04
 
-# No flop is used, so the chains, traced through the fixed netlists, must equal release 1.5's lists at both levels.
-NAN_CHAINS ?= $(BUILD_DIR)/checks_nan_1200/scan_cluster/chain_list.txt
-NAN_TILE_CHAINS ?= $(BUILD_DIR)/checks_nan_1200/scan_tile/chain_list.txt
-NAN_BASE_TILE_CHAINS = $(BUILD_DIR)/checks_spare_1200/scan_tile/chain_list.txt
+# No flop is used, so the chains, traced through each fixed level's routed netlist, must equal those traced through
+# release 1.5's at both levels. Release 1.6's top has release 1.5's chains.
+NAN_CHAIN_CHECK = $(BUILD_DIR)/checks_nan_chains
+NAN_CHAIN_SETTINGS = SCAN_SPARE_FLOPS_TILE=$(SPARE_TILE_FLOPS) SCAN_SPARE_FLOPS_CLUSTER=$(SPARE_CHAINED_FLOPS)
 
-.PHONY: checks-nan checks-nan-1200 checks-nan-1125 nan-chains islands-nan
+.PHONY: checks-nan checks-nan-1200 checks-nan-1125 nan-chains nan-chains-selftest islands-nan
 checks-nan-1200: nan-sources
 	$(MAKE) -k check-slvt check-scan check-flat-timing check-skew check-hold-budget \
 	  $(call nan_check_settings,1200,cluster_1200)
@@ -1156,14 +1156,38 @@ checks-nan-1125: nan-sources
 	$(MAKE) -k check-slvt check-scan check-flat-timing check-skew check-hold-budget \
 	  $(call nan_check_settings,1125,cluster)
 
-nan-chains:
+$(NAN_CHAIN_CHECK)/base/scan_cluster/chain_list.txt: $(TILE_SPARE_BUILD)/final.v $(CLUSTER_SPARE_BUILD)/final.v
+	mkdir -p $(NAN_CHAIN_CHECK)
+	$(MAKE) -s check-scan CHECK_BUILD=$(NAN_CHAIN_CHECK)/base TILE_NETLIST_FINAL=$(TILE_SPARE_BUILD)/final.v \
+	  CLUSTER_NETLIST_FINAL=$(CLUSTER_SPARE_BUILD)/final.v $(NAN_CHAIN_SETTINGS) > $(NAN_CHAIN_CHECK)/base.log 2>&1 || \
+	  { grep '^CHECK' $(NAN_CHAIN_CHECK)/base.log; exit 1; }
+
+NAN_FIXED_CHAINS ?= $(NAN_CHAIN_CHECK)/fixed
+
+nan-chains: $(NAN_CHAIN_CHECK)/base/scan_cluster/chain_list.txt
 	status=0; \
-	$(MAKE) -s metal-chains METAL_CHAINS=$(NAN_CHAINS) || status=1; \
-	if [ -f $(NAN_TILE_CHAINS) ] && [ -f $(NAN_BASE_TILE_CHAINS) ] && cmp -s $(NAN_TILE_CHAINS) $(NAN_BASE_TILE_CHAINS); then \
-	  echo "CHECK chain_list_tile_base PASS $$(wc -l < $(NAN_TILE_CHAINS)) flops in the same chains and order as release 1.5"; \
-	else echo "CHECK chain_list_tile_base FAIL the tile's chains differ from release 1.5's list, or a list is missing"; \
-	  status=1; fi; \
+	if [ $(NAN_FIXED_CHAINS) = $(NAN_CHAIN_CHECK)/fixed ]; then \
+	  $(MAKE) -s check-scan CHECK_BUILD=$(NAN_CHAIN_CHECK)/fixed TILE_NETLIST_FINAL=$(TILE_NAN_BUILD)/final.v \
+	    CLUSTER_NETLIST_FINAL=$(CLUSTER_NAN_BUILD)/final.v $(NAN_CHAIN_SETTINGS) > $(NAN_CHAIN_CHECK)/fixed.log 2>&1 || status=1; \
+	fi; \
+	for pair in cluster:chain_list_base tile:chain_list_tile_base; do \
+	  level=$${pair%%:*}; name=$${pair##*:}; \
+	  base=$(NAN_CHAIN_CHECK)/base/scan_$$level/chain_list.txt; fixed=$(NAN_FIXED_CHAINS)/scan_$$level/chain_list.txt; \
+	  if [ -s $$base ] && [ -f $$fixed ] && cmp -s $$base $$fixed; then \
+	    echo "CHECK $$name PASS $$(wc -l < $$fixed) flops of the $$level in the same chains and order as release 1.5"; \
+	  else echo "CHECK $$name FAIL the $$level's chains differ from release 1.5's, or a list is missing"; status=1; fi; \
+	done; \
 	exit $$status
+
+# The comparison must fail on a copy of the tile's list with two flops swapped.
+nan-chains-selftest: nan-chains
+	rm -rf $(NAN_CHAIN_CHECK)/swapped && mkdir -p $(NAN_CHAIN_CHECK)/swapped/scan_tile
+	cp -r $(NAN_CHAIN_CHECK)/fixed/scan_cluster $(NAN_CHAIN_CHECK)/swapped/
+	awk 'NR == 2 { held = $$0; next } NR == 3 { print; print held; next } { print }' \
+	  $(NAN_CHAIN_CHECK)/fixed/scan_tile/chain_list.txt > $(NAN_CHAIN_CHECK)/swapped/scan_tile/chain_list.txt
+	if $(MAKE) -s nan-chains NAN_FIXED_CHAINS=$(NAN_CHAIN_CHECK)/swapped; \
+	then echo "SELFTEST FAIL chain_list_tile_base passed two flops swapped"; exit 1; \
+	else echo "SELFTEST PASS chain_list_tile_base failed on two flops swapped"; fi
 
 islands-nan:
 	status=0; \
@@ -1173,12 +1197,35 @@ islands-nan:
 	  ISLANDS_FLAGS="--revision-value $(NAN_REVISION) --expect-used $(METAL_USED_SPARES)" || status=1; \
 	exit $$status
 
+# Release 1.7 alone from a clean checkout: release 1.5's layouts and release 1.6's fixed top as its bases, its
+# two fixes, sign-off of its four configurations and its own checks. make signoff does the same after releases
+# 1.0 to 1.6.
+.PHONY: signoff-nan
+signoff-nan:
+	status=0; \
+	$(MAKE) spare-sources || status=1; \
+	$(MAKE) tile-spare-views || status=1; \
+	$(MAKE) cluster-spare-views || status=1; \
+	$(MAKE) metal-sources || status=1; \
+	$(MAKE) cluster-metal-views || status=1; \
+	$(MAKE) nan-sources tile-nan-synth cluster-nan-synth || status=1; \
+	$(MAKE) tile-nan-global || status=1; \
+	$(MAKE) tile-nan-views || status=1; \
+	$(SIGNOFF) run signoff/tile_nan_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/tile_nan_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) cluster-nan-global || status=1; \
+	$(MAKE) cluster-nan-views || status=1; \
+	$(SIGNOFF) run signoff/cluster_nan_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/cluster_nan_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k checks-nan || status=1; \
+	exit $$status
+
 checks-nan: nan-sources
 	status=0; \
 	$(MAKE) checks-nan-1200 || status=1; \
 	$(MAKE) checks-nan-1125 || status=1; \
 	$(MAKE) check-fourstate $(call nan_check_settings,1200,cluster_1200) || status=1; \
-	for step in nan-chains islands-nan nan-gds-layers nan-gds-layers-selftest nan-new-paths; do \
+	for step in nan-chains nan-chains-selftest islands-nan nan-gds-layers nan-gds-layers-selftest nan-new-paths; do \
 	  $(MAKE) $$step || status=1; \
 	done; \
 	exit $$status
