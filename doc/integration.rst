@@ -50,6 +50,10 @@ Release 1.6 is the first metal-only fix of that base: writes to read-only
 registers get ERROR and ID reads 0x46410703 (section Release 1.6). Only the
 top's metal changes, and the tile is release 1.5's.
 
+Release 1.7 fixes the tile in metal on release 1.5's tile and moves the
+revision in metal on release 1.6's top: every NaN event now comes from its own
+word's valid, and ID reads 0x46410704 (section Release 1.7).
+
 
 Pins
 ====
@@ -475,6 +479,54 @@ What the chip team takes again, from ``make views-metal`` (``build/handoff_metal
        that the fix changed.
 
 The fix is signed off at both clocks, so dies with release 1.6 run either
+grade.
+
+
+Release 1.7
+===========
+
+Release 1.7 changes when the tiles raise ``status_nan``, in metal alone on both
+levels. What a driver sees:
+
+* A NaN code in any valid q, k or v word sets its tiles' bits of STATUS, also
+  for a lone query or key word with no word on the other lane, and for a value
+  word that a fold counts as zero for its wrong ``v_first``. Releases 1.0 to 1.6
+  set no bit in those cases. No data word changes.
+* ID reads 0x46410704. Everything else is as in release 1.6.
+
+What the chip team takes again, from ``make views-nan`` (``build/handoff_nan``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Item
+     - Release 1.7 against release 1.6
+   * - Tile GDS
+     - New. Only metal and via layers changed, listed in
+       ``attn_tile_layers_changed.txt``. Every base layer and the fill are
+       release 1.5's.
+   * - Tile abstract
+     - The same file as release 1.5's, pins equal to 1.0's.
+   * - Tile netlist, Liberty views and parasitics
+     - New, taken together.
+   * - Cluster GDS
+     - New: the new tile's layout, and three revision wires in the top cell,
+       listed in ``attn_cluster_layers_changed.txt``.
+   * - Cluster abstract
+     - The same file as release 1.5's.
+   * - Cluster netlist, Liberty views, parasitics, constraints, activity
+     - New, taken together. The constraints of both clocks are as in 1.5.
+   * - Scan chains and test patterns
+     - Unchanged: neither fix uses a flop, and both levels' chains equal
+       release 1.5's flop by flop.
+   * - Spare cells
+     - Nine gates of the tile's islands 12, 13 and 14 are now used, marked in
+       ``attn_tile_islands.txt``; ``attn_tile_changes.txt`` and
+       ``attn_cluster_changes.txt`` list every connection that each fix
+       changed.
+
+The fixes are signed off at both clocks, so dies with release 1.7 run either
 grade.
 
 

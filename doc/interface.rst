@@ -23,6 +23,11 @@ ignore it. ID reads 0x46410703. Reads, writes of CTRL, STATUS and SCRATCH,
 the streams, the clocks and both resets are as in release 1.5, whose
 registers are those of release 1.1.
 
+Release 1.7 raises every NaN event as section Special values states: a lone
+NaN query or key word, and a NaN value word with the wrong ``v_first``, each
+set their tiles' bits of STATUS, which releases 1.0 to 1.6 did not. ID reads
+0x46410704. Nothing else changes.
+
 
 Ports
 =====
@@ -738,10 +743,11 @@ Register map
      - ID
      - fabric
      - RO
-     - 0x46410701 in 1.0, 0x46410702 in 1.1 to 1.5, 0x46410703 in 1.6
+     - 0x46410701 in 1.0, 0x46410702 in 1.1 to 1.5, 0x46410703 in 1.6,
+       0x46410704 in 1.7
      - Bits 31:16 are 0x4641, bits 15:8 are ``KEYS``, bits 7:0 are the
-       revision, 0x01 in release 1.0, 0x02 in releases 1.1 to 1.5 and 0x03
-       in release 1.6.
+       revision, 0x01 in release 1.0, 0x02 in releases 1.1 to 1.5, 0x03 in
+       release 1.6 and 0x04 in release 1.7.
    * - 0x04
      - CTRL
      - core

@@ -1328,14 +1328,15 @@ has 30 spare flops in its 16 chains (217 flops each), and the top 48 on
 Revision byte
 -------------
 
-ID reads 0x46410702 in release 1.5 and 0x46410703 in release 1.6. Its low byte comes from eight pairs of
-tie cells in the
+ID reads 0x46410702 in release 1.5, 0x46410703 in release 1.6 and 0x46410704 in release 1.7. Its low byte
+comes from eight pairs of tie cells in the
 wrapper ``attn_revision`` inside the AHB-Lite slave, one tie-high cell
 (``u_revision.gen_bit[b].u_high``) and one tie-low cell (``.u_low``) for each
 bit ``b``. The parameter ``REVISION`` connects one cell of each pair to the
 read-data logic of bit ``b``, and the other cell drives a net with no load.
 In release 1.5 bit 1 is on its tie-high cell and the other seven on their tie-low cells; release 1.6 moves
-bit 0 to its tie-high cell. All
+bit 0 to its tie-high cell, and release 1.7 moves bits 0 and 1 to their tie-low cells and bit 2 to its
+tie-high cell. All
 eight bits can be changed by metal. A fix flips bit ``b`` by moving the pin of
 the read-data logic that reads the pair from one cell's output to the other
 cell's output, which changes one connection and no cell.
@@ -1374,6 +1375,21 @@ since its paths are on ``hclk`` at 2 ns, and is signed off at 833.3 ps and at
 888.8 ps (run record "Release 1.6: read-only writes answered with ERROR, in
 metal").
 
+Release 1.7 fixes the tile in metal, so that each NaN event comes from the
+valid of the word that carries the code (section Operands). In the score array
+it uses nine gates of islands 12, 13 and 14, which lie along the array's first
+stage. Eight of them rebuild the NaN of any key from the seven keys' own
+decodes (three NAND2 over pairs of keys, two NOR2, two inverters and a NAND2
+that merges the halves), and an OAI22 takes the query's NaN with the query's
+valid and the keys' NaN with the key's valid. The event register's AND takes that term and the reset in place of the
+product load. In the value array one pin of the event's AND moves from the
+valid that also drops a word framed wrong to the stage's own valid. At the top
+only the revision changes, to 0x04, by three pins of the read-data logic. No
+flop is used, so the scan chains of both levels stay release 1.5's. The tile's
+new paths run from stage-1 registers to the two event registers within one
+cycle, so the fix keeps both clocks' bars and is signed off at 833.3 ps and at
+888.8 ps (run record "Release 1.7: NaN events by their own valid, in metal").
+
 
 Verification
 ============
@@ -1411,7 +1427,9 @@ by ``+seed=N``. The cases of each run are listed in the testbench's own notes
        m words that overlap two folds or other stray rows.
    * - ``special``
      - NaN inputs, zero, negative and infinite row sums, special state
-       words and the edges of the number formats.
+       words and the edges of the number formats. From release 1.7 it also
+       reads STATUS alone around lone NaN words on each lane and NaN value
+       words with the wrong ``v_first``.
    * - ``registers``
      - The register map, error responses, short core resets while an access
        waits, and writes in the fabric reset window.
@@ -1446,3 +1464,12 @@ handshake, during and right after a core reset and in the first cycle after
 ``hresetn`` rises. Each write must take the cycles of a write outside the map
 and leave every register as it was, and CTRL, STATUS and SCRATCH must still
 be written.
+
+Release 1.7 adds a third patch after it. It reads ID as 0x46410704, and its
+``special`` run goes on with seven NaN cases, each alone on otherwise idle
+lanes: a lone query word, a lone key word, a query row without a block in three
+of its tiles, a NaN value word with ``v_first`` high at d = 23 and one with it
+low at d = 0, the same framed right, and a lone value word. STATUS is cleared
+before each case and must read the expected bits after it, and it is cleared
+again once the lanes are idle and must then read 0. The same cases run alone as
+``+test=nan_events``.
