@@ -756,3 +756,36 @@ without fill and taps. A dash means the stage did not produce the figure.
      - --
      - --
      - --
+   * - Release 1.7, tile fix at global route
+     - 423d59e
+     - tile (release 1.5's routed tile, flow at 833.3 ps)
+     - global route; 29 nets changed, 9 new; new paths +183.3 ps setup slow, +45.2 ps hold fast
+     - --
+     - --
+     - --
+     - no marker stored
+     - --
+     - --
+     - metal_nan.rst
+   * - Release 1.7, tile and top fixes routed
+     - 423d59e
+     - tile, top (release 1.6's routed top)
+     - GDS; 0 router violations; tile wire 108,605 to 108,804 um, 53,181 instances kept; top 6 revision nets, no timed path; tile abstract byte for byte release 1.5's
+     - +26.2 (tile, flow's report)
+     - 0
+     - --
+     - --
+     - 0
+     - --
+     - metal_nan.rst
+   * - Release 1.7, development sign-off of the tile at both clocks
+     - 10fac2d
+     - tile_nan_1200, tile_nan_1125
+     - GDS; every check passes but record (no row yet); frozen 0/0/0/0, 29 nets rerouted; at 888.8 ps 12.30 mW, IR 0.378%
+     - +41.7 (888.8 ps)
+     - 0
+     - +7.0
+     - --
+     - 0 beyond stock
+     - 3,738
+     - metal_nan.rst
