@@ -1138,8 +1138,8 @@ nan-new-paths:
 	exit $$status
 
 # The spares that each fix uses, and revision 0x04. The top keeps release 1.6's five.
-NAN_TILE_SPARES = spare_12_nand_0,spare_12_nand_1,spare_12_nor_0,spare_12_inv_0,spare_12_oai,spare_13_nand_0,\
-spare_14_nand_0,spare_14_nor_0,spare_14_inv_0
+NAN_TILE_SPARES_12 = spare_12_nand_0,spare_12_nand_1,spare_12_nor_0,spare_12_inv_0,spare_12_oai
+NAN_TILE_SPARES = $(NAN_TILE_SPARES_12),spare_13_nand_0,spare_14_nand_0,spare_14_nor_0,spare_14_inv_0
 NAN_REVISION = 0x04
 
 # No flop is used, so the chains, traced through each fixed level's routed netlist, must equal those traced through
