@@ -84,6 +84,40 @@ cluster_metal_1200,setup_slack_ns,0.025132
 cluster_metal_1200,synth_cells,13555
 cluster_metal_1200,timed_endpoints,22260
 cluster_metal_1200,wire_length_um,161670
+cluster_nan_1125,bench_fold_cycles,64
+cluster_nan_1125,bench_keys_per_block,7
+cluster_nan_1125,bench_macs_per_cycle,112
+cluster_nan_1125,cell_area_um2,3056.19
+cluster_nan_1125,core_area_um2,68137
+cluster_nan_1125,die_area_um2,69374.7
+cluster_nan_1125,excepted_endpoints,1978
+cluster_nan_1125,exceptions,15
+cluster_nan_1125,hold_slack_ns,0.008632
+cluster_nan_1125,mac_rate_margin,0
+cluster_nan_1125,max_delays_ns,12.8888
+cluster_nan_1125,period_ns,0.8888
+cluster_nan_1125,power_mw,116.445
+cluster_nan_1125,setup_slack_ns,0.080632
+cluster_nan_1125,synth_cells,13420
+cluster_nan_1125,timed_endpoints,22260
+cluster_nan_1125,wire_length_um,161670
+cluster_nan_1200,bench_fold_cycles,64
+cluster_nan_1200,bench_keys_per_block,7
+cluster_nan_1200,bench_macs_per_cycle,112
+cluster_nan_1200,cell_area_um2,3056.19
+cluster_nan_1200,core_area_um2,68137
+cluster_nan_1200,die_area_um2,69374.7
+cluster_nan_1200,excepted_endpoints,1978
+cluster_nan_1200,exceptions,15
+cluster_nan_1200,hold_slack_ns,0.008632
+cluster_nan_1200,mac_rate_margin,0
+cluster_nan_1200,max_delays_ns,12.8333
+cluster_nan_1200,period_ns,0.8333
+cluster_nan_1200,power_mw,123.89
+cluster_nan_1200,setup_slack_ns,0.025132
+cluster_nan_1200,synth_cells,13420
+cluster_nan_1200,timed_endpoints,22260
+cluster_nan_1200,wire_length_um,161670
 cluster_power,bench_fold_cycles,64
 cluster_power,bench_keys_per_block,7
 cluster_power,bench_macs_per_cycle,112
@@ -182,6 +216,36 @@ tile_1200,setup_slack_ns,0.02655
 tile_1200,synth_cells,25547
 tile_1200,timed_endpoints,14216
 tile_1200,wire_length_um,108154
+tile_nan_1125,bench_fold_cycles,64
+tile_nan_1125,bench_keys_per_block,7
+tile_nan_1125,bench_macs_per_cycle,112
+tile_nan_1125,cell_area_um2,3737.77
+tile_nan_1125,core_area_um2,6517.26
+tile_nan_1125,die_area_um2,6561
+tile_nan_1125,excepted_endpoints,0
+tile_nan_1125,exceptions,4
+tile_nan_1125,hold_slack_ns,0.006993
+tile_nan_1125,period_ns,0.8888
+tile_nan_1125,power_mw,12.3007
+tile_nan_1125,setup_slack_ns,0.041712
+tile_nan_1125,synth_cells,25716
+tile_nan_1125,timed_endpoints,14276
+tile_nan_1125,wire_length_um,108804
+tile_nan_1200,bench_fold_cycles,64
+tile_nan_1200,bench_keys_per_block,7
+tile_nan_1200,bench_macs_per_cycle,112
+tile_nan_1200,cell_area_um2,3737.77
+tile_nan_1200,core_area_um2,6517.26
+tile_nan_1200,die_area_um2,6561
+tile_nan_1200,excepted_endpoints,0
+tile_nan_1200,exceptions,4
+tile_nan_1200,hold_slack_ns,0.006993
+tile_nan_1200,period_ns,0.8333
+tile_nan_1200,power_mw,13.0847
+tile_nan_1200,setup_slack_ns,0.034096
+tile_nan_1200,synth_cells,25716
+tile_nan_1200,timed_endpoints,14276
+tile_nan_1200,wire_length_um,108804
 tile_power,bench_fold_cycles,64
 tile_power,bench_keys_per_block,7
 tile_power,bench_macs_per_cycle,112
