@@ -36,3 +36,7 @@ one base layout for both grades with spare cells for metal-only fixes.
   gives the first metal-only fix of that base, writes to read-only registers
   answered with ERROR, signed off at 833.3 ps and 888.8 ps beside release
   1.5.
+* `Release 1.7 <release_1.7.rst>`_ names the commit of the release run and
+  gives the metal-only fix of the tile, every NaN event raised by its own
+  word's valid, with revision 0x04 at the top, signed off at 833.3 ps and
+  888.8 ps.

@@ -285,6 +285,30 @@ does not use itself.
      - 0.998%
      - 0.874%
      - 1.9%
+   * - Release 1.7 at 833.3 ps: tile, 13.08 mW each
+     - 0.403%
+     - 0.354%
+     - 0.5%
+   * - Release 1.7 at 833.3 ps: top, 123.89 mW the cluster
+     - 1.061%
+     - 0.932%
+     - 1.9%
+   * - Release 1.7 at 833.3 ps: both, at 1.25 times the power
+     - 1.83%
+     - 1.61%
+     - 3%
+   * - Release 1.7 at 888.8 ps: tile, 12.30 mW each
+     - 0.378%
+     - 0.332%
+     - 0.5%
+   * - Release 1.7 at 888.8 ps: top, 116.44 mW the cluster
+     - 0.998%
+     - 0.874%
+     - 1.9%
+   * - Release 1.7 at 888.8 ps: both, at 1.25 times the power
+     - 1.72%
+     - 1.51%
+     - 3%
 
 The power is that of the bench's ``+test=virus`` run on the final netlists,
 with every clock gate forced open. It includes 0.07 mW in each tile for the
@@ -307,7 +331,10 @@ its 833.3 ps runs (``tile_spare_ir.png``, ``cluster_spare_ir.png``). Release 1.6
 top drops as release 1.5's at both clocks, with the tile unchanged, so its
 combined figures are release 1.5's; they come from its release run at
 94584d4, and its hand-off carries the map of its fixed top at 833.3 ps
-(``cluster_metal_ir.png``).
+(``cluster_metal_ir.png``). Release 1.7's fixed tile and top drop as release 1.5's within 0.001 points;
+its figures come from its release run at fae11e0, and its hand-off carries
+the maps of both fixed levels at 833.3 ps (``tile_nan_ir.png``,
+``cluster_nan_ir.png``).
 
 
 Thermal sensors

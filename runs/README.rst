@@ -789,3 +789,25 @@ without fill and taps. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 3,738
      - metal_nan.rst
+   * - make signoff-nan, release 1.7, release run from a clean checkout
+     - fae11e0, island check and views at ebb4307
+     - tile_nan_1200, tile_nan_1125, cluster_nan_1200, cluster_nan_1125, on release 1.5's layouts and release 1.6's fix built again
+     - all four PASS; frozen 0/0/0/0 with 29 (tile) and 6 (top) nets rerouted; faults caught by rtl at both levels; own checks pass (the island check after its list was joined); stopped once after the tile runs and finished by hand in the same clone; views-nan exit 0, 38 files
+     - +34.1 / +41.7 (tile), +25.1 / +80.6 (top)
+     - 0
+     - +7.0 (tile), +8.6 (top)
+     - no marker stored
+     - 0 beyond stock
+     - 3,738 (tile), 3,056 (top)
+     - signoff_release_1_7.rst
+   * - CI dry run, clean clone, empty HOME, beside the release run
+     - 661ef05
+     - all CI groups, release 1.7's bench with mutants added
+     - pass, 2,443 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
