@@ -29,10 +29,9 @@ again as the bases (run record [runs/signoff_release_1_7.rst](runs/signoff_relea
 after the two tile runs, when a command meant for a development run ended its shell; the rest of the target
 (the top's fix and views, the top's two runs with `--record`, `make checks-nan`) ran in the same clone in the
 target's order. The island check there stopped on a list split by a line break; commit ebb4307, the release
-commit, joins it and differs from fae11e0 otherwise only in documents and run records, and the check and `make views-nan` then ran at
-ebb4307 in the same clone. The earlier
-releases' configurations were not signed off again at this commit; their files changed only in the words of
-one crossing's reason. The commits after ebb4307 change documents, figures and run records.
+commit, joins it and differs from fae11e0 otherwise only in documents and run records, and the check and
+`make views-nan` then ran at ebb4307 in the same clone. The earlier releases' configurations were not signed
+off again at this commit; their files changed only in the words of one crossing's reason. The commits after ebb4307 change documents, figures and run records.
 
 ## Targets and results
 
@@ -73,8 +72,8 @@ the project's scripts on the final layouts (`make checks-nan`). Release 1.6's fi
 ## What is closed and what is open
 
 Closed, each by the run named above: every NaN event from the valid of the word that carries the code, in the
-RTL patch and a bench patch whose seven cases fail five times on release 1.6's RTL and whose eight hand-made
-mutants of the new logic all fail; the fix made in metal alone on release 1.5's routed tile and release 1.6's
+RTL patch and a bench patch, five of whose seven cases fail on release 1.6's RTL and which fails on all eight
+hand-made mutants of the new logic; the fix made in metal alone on release 1.5's routed tile and release 1.6's
 routed top from change files, judged at global route before routing; both clocks signed off at both levels
 with frozen base layers, pins and outline and no cell added, removed, moved or resized; each level's fault
 failing `rtl`; every own check at both clocks, with the layer comparison of each level's GDS seen to fail on a
