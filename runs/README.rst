@@ -811,3 +811,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - --
      - --
      - --
+   * - CI dry run, clean clone, empty HOME, after the release run
+     - 36f4b9a
+     - all CI groups
+     - pass, 1,982 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
