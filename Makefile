@@ -82,10 +82,27 @@ SIGNOFF_JOBS ?= 8
 
 function: function-tile function-cluster function-eco
 
-function-tile:
+# The locked bench, and release 1.7's patched copy, with one more run: running max words that tie with a block
+# max of zero. Sign-off takes these as second benches of the same top, in its mutants and coverage.
+TIES_PATCH = $(PROJECT_DIR)/tests/bench/max_ties.patch
+TIES_BENCH = $(BUILD_DIR)/bench/attn_cluster_ties_tb.sv
+TIES_BENCH_NAN = $(BUILD_DIR)/bench/nan/attn_cluster_ties_tb.sv
+ties_bench = mkdir -p $(dir $@) && patch --no-backup-if-mismatch --batch -o $@ $(1) < $(TIES_PATCH)
+
+.PHONY: ties-bench ties-bench-nan
+ties-bench: $(TIES_BENCH)
+ties-bench-nan: $(TIES_BENCH_NAN)
+
+$(TIES_BENCH): $(PROJECT_DIR)/tb/attn_cluster_tb.sv $(TIES_PATCH)
+	$(call ties_bench,$<)
+
+$(TIES_BENCH_NAN): $(NAN_SOURCES)/applied $(TIES_PATCH)
+	$(call ties_bench,$(NAN_SOURCES)/tb/attn_cluster_tb.sv)
+
+function-tile: ties-bench
 	$(SIGNOFF) run signoff/tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tile.function
 
-function-cluster:
+function-cluster: ties-bench
 	$(SIGNOFF) run signoff/cluster.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/cluster.function
 
 # Release 1.1 on its patched copy, with the fault that runs its bench on the RTL of 1.0. CI leaves the fault to
@@ -117,7 +134,7 @@ function-metal: metal-sources
 FUNCTION_NAN_CHECKS ?= $(FUNCTION_CHECKS)
 
 .PHONY: function-nan
-function-nan: nan-sources
+function-nan: nan-sources ties-bench-nan
 	$(SIGNOFF) run signoff/tile_nan_1200.toml --only $(FUNCTION_NAN_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/tile_nan_1200.function
 	$(SIGNOFF) run signoff/cluster_nan_1200.toml --only $(FUNCTION_NAN_CHECKS) -j $(SIGNOFF_JOBS) \
@@ -165,6 +182,7 @@ SIGNOFF_WHOLE_JOBS ?= 12
 .PHONY: signoff
 signoff:
 	status=0; \
+	$(MAKE) ties-bench || status=1; \
 	$(MAKE) tile-views || status=1; \
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) cluster-views || status=1; \
@@ -201,7 +219,7 @@ signoff:
 	$(SIGNOFF) run signoff/cluster_metal_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/cluster_metal_1125.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks-metal || status=1; \
-	$(MAKE) nan-sources tile-nan-synth cluster-nan-synth || status=1; \
+	$(MAKE) nan-sources ties-bench-nan tile-nan-synth cluster-nan-synth || status=1; \
 	$(MAKE) tile-nan-global || status=1; \
 	$(MAKE) tile-nan-views || status=1; \
 	$(SIGNOFF) run signoff/tile_nan_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
@@ -1208,7 +1226,7 @@ signoff-nan:
 	$(MAKE) cluster-spare-views || status=1; \
 	$(MAKE) metal-sources || status=1; \
 	$(MAKE) cluster-metal-views || status=1; \
-	$(MAKE) nan-sources tile-nan-synth cluster-nan-synth || status=1; \
+	$(MAKE) nan-sources ties-bench-nan tile-nan-synth cluster-nan-synth || status=1; \
 	$(MAKE) tile-nan-global || status=1; \
 	$(MAKE) tile-nan-views || status=1; \
 	$(SIGNOFF) run signoff/tile_nan_1200.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \

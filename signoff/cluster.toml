@@ -7,6 +7,12 @@ synth = "build/cluster/synth/attn_cluster.v"
 def = "build/cluster/final.def"
 gds = "build/cluster/final.gds"
 
+# The bench with one more run, written by make ties-bench
+[[extra_bench]]
+top = "attn_cluster_ties_tb"
+files = ["tb/attn_ref_pkg.sv", "build/bench/attn_cluster_ties_tb.sv"]
+plusargs = ["+test=max_ties"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster_func.sdc"]
@@ -91,3 +97,4 @@ reason = "scan inputs only feed the scan flops' test inputs, which scan_en = 0 l
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer needs a response exactly when htrans[1] is set (NONSEQ or SEQ); IDLE and BUSY need none"
+

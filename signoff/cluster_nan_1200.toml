@@ -11,6 +11,12 @@ synth = "build/cluster_nan/synth/attn_cluster.v"
 def = "build/cluster_nan/final.def"
 gds = "build/cluster_nan/final.gds"
 
+# The bench with one more run, written by make ties-bench-nan
+[[extra_bench]]
+top = "attn_cluster_ties_tb"
+files = ["build/nan/src/tb/attn_ref_pkg.sv", "build/bench/nan/attn_cluster_ties_tb.sv"]
+plusargs = ["+test=max_ties"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster_1200_func.sdc"]

@@ -7,6 +7,17 @@ synth = "build/tile/synth/attn_tile.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
+# The bench with one more run, written by make ties-bench
+[[extra_bench]]
+top = "attn_cluster_ties_tb"
+files = [
+  "rtl/attn_sync.sv", "rtl/attn_reset_sync.sv", "rtl/attn_normalizer.sv", "rtl/attn_west_edge.sv",
+  "rtl/attn_north_edge.sv", "rtl/attn_south_edge.sv", "rtl/attn_east_edge.sv", "rtl/attn_ahb_slave.sv",
+  "rtl/attn_ctrl_core.sv", "rtl/attn_cluster.sv", "tb/attn_ref_pkg.sv",
+  "build/bench/attn_cluster_ties_tb.sv"
+]
+plusargs = ["+test=max_ties"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]

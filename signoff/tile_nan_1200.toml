@@ -12,6 +12,20 @@ synth = "build/tile_nan/synth/attn_tile.v"
 def = "build/tile_nan/final.def"
 gds = "build/tile_nan/final.gds"
 
+# The bench with one more run, written by make ties-bench-nan
+[[extra_bench]]
+top = "attn_cluster_ties_tb"
+files = [
+  "build/nan/src/rtl/attn_sync.sv", "build/nan/src/rtl/attn_reset_sync.sv",
+  "build/nan/src/rtl/attn_normalizer.sv", "build/nan/src/rtl/attn_west_edge.sv",
+  "build/nan/src/rtl/attn_north_edge.sv", "build/nan/src/rtl/attn_south_edge.sv",
+  "build/nan/src/rtl/attn_east_edge.sv", "build/nan/src/rtl/attn_revision.sv",
+  "build/nan/src/rtl/attn_ahb_slave.sv", "build/nan/src/rtl/attn_ctrl_core.sv",
+  "build/nan/src/rtl/attn_cluster.sv", "build/nan/src/tb/attn_ref_pkg.sv",
+  "build/bench/nan/attn_cluster_ties_tb.sv"
+]
+plusargs = ["+test=max_ties"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_1200_func.sdc"]
