@@ -29,6 +29,7 @@ test: ci
 # runner once failed to start a bench run ("Text file busy").
 ci: model-test check-selftest islands-selftest handoff-selftest
 	$(MAKE) -j 3 --output-sync=recurse ci-function ci-function-eco ci-function-metal SIGNOFF_JOBS=5
+	$(MAKE) function-cluster-faults
 	$(MAKE) -j 4 --output-sync=recurse ci-layout ci-power ci-1200 ci-spare
 	@echo "CI: every step passed"
 
@@ -89,7 +90,7 @@ TIES_BENCH = $(BUILD_DIR)/bench/attn_cluster_ties_tb.sv
 TIES_BENCH_NAN = $(BUILD_DIR)/bench/nan/attn_cluster_ties_tb.sv
 ties_bench = mkdir -p $(dir $@) && patch --no-backup-if-mismatch --batch -o $@ $(1) < $(TIES_PATCH)
 
-.PHONY: ties-bench ties-bench-nan
+.PHONY: ties-bench ties-bench-nan ties-run
 ties-bench: $(TIES_BENCH)
 ties-bench-nan: $(TIES_BENCH_NAN)
 
@@ -99,11 +100,21 @@ $(TIES_BENCH): $(PROJECT_DIR)/tb/attn_cluster_tb.sv $(TIES_PATCH)
 $(TIES_BENCH_NAN): $(NAN_SOURCES)/applied $(TIES_PATCH)
 	$(call ties_bench,$(NAN_SOURCES)/tb/attn_cluster_tb.sv)
 
+# The same run in the simulator on the RTL, as an own test that sign-off's fault entry can watch fail
+ties-run: $(TIES_BENCH)
+	scripts/bench_run.sh bench_max_ties attn_cluster_ties_tb $(TIES_BENCH) +test=max_ties +seed=1 +period_ns=0.8888
+
 function-tile: ties-bench
 	$(SIGNOFF) run signoff/tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/tile.function
 
 function-cluster: ties-bench
 	$(SIGNOFF) run signoff/cluster.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/cluster.function
+
+# The top's fault entry, which watches the second bench's run fail in the simulator. CI runs it once the
+# benches are done, because the sign-off command copies the build folder for the faulted copy.
+.PHONY: function-cluster-faults
+function-cluster-faults: ties-bench
+	$(SIGNOFF) run signoff/cluster.toml --only faults -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/cluster.faults
 
 # Release 1.1 on its patched copy, with the fault that runs its bench on the RTL of 1.0. CI leaves the fault to
 # make signoff, whose whole run has it too.

@@ -98,3 +98,9 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer needs a response exactly when htrans[1] is set (NONSEQ or SEQ); IDLE and BUSY need none"
 
+# The second bench's run, in the simulator on the RTL, must catch a zero test of the m word's order key that
+# reads a fraction bit
+[[fault]]
+patch = "tests/faults/order_key_fraction_bit.patch"
+command = "make ties-run"
+says = "CHECK bench_max_ties FAIL"
