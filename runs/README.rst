@@ -822,3 +822,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - --
      - --
      - --
+   * - Second bench's max_ties run, coverage and mutants with it, and the top's fault check
+     - da57953 to b371cce
+     - tile, cluster, tile_nan_1200, tile_nan_1125, cluster_nan_1200, cluster_nan_1125 (RTL only)
+     - every check run passes; max_ties fails with 4 errors on the order key's widened zero test, where the locked bench's eleven runs pass; fault check pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - order_key_ties.rst

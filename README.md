@@ -31,7 +31,7 @@ after the two tile runs, when a command meant for a development run ended its sh
 target's order. The island check there stopped on a list split by a line break; commit ebb4307, the release
 commit, joins it and differs from fae11e0 otherwise only in documents and run records, and the check and
 `make views-nan` then ran at ebb4307 in the same clone. The earlier releases' configurations were not signed
-off again at this commit; their files changed only in the words of one crossing's reason. The commits after ebb4307 change documents, figures and run records.
+off again at this commit; their files changed only in the words of one crossing's reason. The commits after ebb4307 change documents, figures and run records, and add a second bench with one more run (`max_ties`, below), which the `tile` and `cluster` configurations and release 1.7's four take in their mutants and coverage checks. A release run does not count a second bench, and release 1.7's verdicts are those of the release run.
 
 ## Targets and results
 
@@ -85,6 +85,14 @@ release 1.7's own checks ran it. The interface and the crossing reason of the fa
 design does in the six places where they were short or wrong. The run record of the fix is
 [runs/metal_nan.rst](runs/metal_nan.rst).
 
+The second bench's `max_ties` run sends m words of +0, -0 and subnormals against a block max of +0, each of
+which must leave the east pins bit for bit. On a softmax whose order key also reads the top fraction bit in
+its zero test, it fails with four lane errors (a negative subnormal m word replaced by +0), where the locked
+bench's eleven runs pass. It runs in CI in the coverage and mutants
+checks of the tile and top and of release 1.7's patched copy, and in the simulator, where the top's sign-off
+fault entry plants the change and requires the run to fail (development runs at da57953 to b371cce, run
+record [runs/order_key_ties.rst](runs/order_key_ties.rst)). No RTL changed.
+
 Open, each with its cause:
 
 * **Cluster `rtl` (tool), releases 1.0 to 1.2**, and **`frozen` with `goals:cells_moved` (tool), release
@@ -108,6 +116,9 @@ Open, each with its cause:
   `registers` run keeps only 1 to 9 core cycles before its own schedule guard ([tb/README.rst](tb/README.rst)).
 * **Lane output registers stay SLVT**, and **mutants survive**: tile 12 and 97 and cluster 105, as in earlier
   releases ([tb/README.rst](tb/README.rst)).
+* **The second bench runs on RTL only.** Sign-off takes `max_ties` in its coverage and mutants checks, not in
+  its bench or gate-level checks, and a release run does not count it. The configurations of releases 1.1 to
+  1.6 do not take it, though their RTL holds the same softmax.
 * **CI lays out no top and routes no tile.** It runs the tiles of releases 1.2, 1.4 and 1.5 through placement
   with their checks, the benches of releases 1.6 and 1.7 with their mutants on RTL, and the layer comparison's
   self-tests on small layouts; the comparison's test on real GDS files is skipped there.
@@ -126,7 +137,8 @@ name.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: model tests, the own checks against their bad inputs (the layer comparison's self-tests among them), the testbench with mutants and coverage, the locked bench on release 1.3's copy, the patched benches of releases 1.6 and 1.7 with their mutants and coverage on RTL, the tiles of releases 1.2, 1.4 and 1.5 through placement with their early sign-off, floorplan, scan, equivalence and island checks, the early sign-off of the top, and release 1.3's RTL proof with its failing case |
+| `make test` | what CI runs: model tests, the own checks against their bad inputs (the layer comparison's self-tests among them), the testbench with mutants and coverage and the second bench's `max_ties` run in both, the top's fault check with that run in the simulator, the locked bench on release 1.3's copy, the patched benches of releases 1.6 and 1.7 with their mutants and coverage on RTL, the tiles of releases 1.2, 1.4 and 1.5 through placement with their early sign-off, floorplan, scan, equivalence and island checks, the early sign-off of the top, and release 1.3's RTL proof with its failing case |
+| `make ties-bench`, `make ties-bench-nan`, `make ties-run` | the second bench: the locked bench, or release 1.7's patched copy, with the `max_ties` run added by `tests/bench/max_ties.patch`, in `build/bench`; and that run in the simulator on the RTL |
 | `make cluster-metal-synth` | release 1.6: the patched copy synthesized with release 1.5's settings, not placed, as the file that sign-off compares the fixed netlist with |
 | `make tile-nan-global`, `make tile-nan-views`, `make cluster-nan-global`, `make cluster-nan-views` | release 1.7's fixes from the change files `flow/metal/nan_tile_changes.txt` on a copy of release 1.5's routed tile and `flow/metal/nan_cluster_changes.txt` on a copy of release 1.6's routed top: up to global route with the new paths' slack, then routed to GDS and views, in `build/tile_nan` and `build/cluster_nan` |
 | `make function-nan`, `make checks-nan` | release 1.7's patched bench with mutants and coverage at both levels; the fixed levels' own checks at both clocks, with the layer comparison of each GDS against its base's |
