@@ -833,3 +833,14 @@ without fill and taps. A dash means the stage did not produce the figure.
      - --
      - --
      - order_key_ties.rst
+   * - CI dry run, clean clone, empty HOME, with the second bench and the top's fault check
+     - 7ad5bcc
+     - all CI groups
+     - pass, 1,329 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
